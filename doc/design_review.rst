@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the
+plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan
+added the cases N1 to N4. Each row gives the failing case, its severity, the fix now in the specification, and the
+test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A column of exact binary fractions ("2.5", "0.75", "12.25", one per cycle) needs a second pass for every field.
+       The slot that repaid a second pass reached the multiplier 7 cycles later while a field could wait only 4, so the
+       fifth field of a burst escalated, and a sustained column filled the queue in about 200 cycles.
+     - high
+     - Exact fractions are predicted and their slot is repaid early. The deadline rule allows the second-pass field 4
+       cycles of waiting and other fields 8. A second pass is skipped when the entry's low half is zero.
+     - bench ``fractions`` (columns, 50% and 25% mixes), ``burst`` (unpredicted bursts), ``workload`` (excess cycles
+       goal); ``model/check_model.py`` (the prediction never marks an unambiguous field); ``model/schedule.py``
+   * - R2
+     - "4503599627370497.5" is 2^52 + 1.5 and must give 0x4330000000000002. With every entry truncated it gave
+       0x4330000000000001, and "9007199254740995.0" failed the same way.
+     - high
+     - Entries are truncated for q of 0 and above and rounded up for q below 0. PACK tests exact halfway values for q
+       from -4 to 23. The table is generated from the reference model.
+     - bench ``corner`` (halfway set); ``model/check_model.py``
+   * - R3
+     - Deadline escalations at RND in the same cycles as text escalations at EXT overflowed EXT's holding register, and a
+       field left with status 1 and no entry.
+     - high
+     - Every escalation reserves a queue entry and a write-buffer place when it is decided, or gets status 3.
+     - bench ``escalations`` (both in one cycle, full queue)
+   * - R4
+     - A ring reset 10 ns after a table-write request cleared the held data before the core used it, so a zero entry was
+       written. A node leaving reset in mid-frame took a data byte as a hop count.
+     - high
+     - The core copies a request in its first cycle. The node ignores bytes after reset until ``ring_in_valid`` has been
+       low, drops short frames, and a queue read never removes the entry.
+     - bench ``resets``; unit test ``tests/unit/run_ring.sh``
+   * - R5
+     - Turned ``fakeram_256x128`` banks have their M4 pins on a horizontal edge under a full M4 obstruction, so the router
+       may not reach them.
+     - high
+     - Pin access is tried in a scratch floorplan before the floorplan is built on it, with upright banks as the fallback.
+     - run record ``runs/r5_pin_access.rst``; routing check of the first full pass
+   * - R6
+     - With 32 characters, "0.00000000000000000000000000001234" (34 characters) kept only its first 32, so its entry read
+       as zero.
+     - medium
+     - A field longer than the slot gets status 3 and no entry.
+     - bench ``escalations`` (fields of ``SLOT_CHARS`` and one more, a field over three beats)
+   * - R7
+     - The kit's 256x128 model ORs new data into old, so a rewritten entry read as old OR new, and unloaded bits read
+       as X.
+     - medium
+     - The project has its own behavioural models of both macros.
+     - bench ``rewrite``
+   * - R8
+     - At SS the scan flop's clock to output and setup, 5% OCV and 25 ps of skew leave about 900 ps per stage, not 1,030.
+       The aligner as first planned needed about 1,000 ps.
+     - medium
+     - The budget is restated, and the prefix counts of ``in_tkeep`` are computed ahead of the IN register.
+     - placed timing at SS, worst path per stage (run records in ``runs/``)
+   * - N1
+     - A column of 0.03125 (q = -5) is ambiguous in every field, but only q from -4 to -1 was predicted. Three fields in
+       every eleven escalated on the deadline and the queue filled in about 400 cycles.
+     - high
+     - Prediction covers q from -27 to -1 by a divisibility test on w, and lowers ``in_tready`` early enough that at
+       the latest the beat at edge 8 is refused.
+     - bench ``fractions`` (column of 0.03125 and every q from -27 to -1)
+   * - N2
+     - A core reset after the first beat of a two-beat field "123456" made the slice take "456" as a new field and return
+       456.0 with status 0.
+     - high
+     - ``in_tuser[17]`` marks a field's first beat. A field whose first beat was not seen gets status 3.
+     - bench ``resets`` (core reset inside a multi-beat field)
+   * - N3
+     - A column of "0.00" was marked as exact fractions, so every field cost an extra cycle that no second pass used,
+       and the slice ran at half rate.
+     - medium
+     - Only fields with at least one significant digit are candidates.
+     - bench ``workload`` (full-rate column of zeros in the sustained window)
+   * - N4
+     - A queue read to slice 0 followed at once by one to slice 1 lost bytes, since a response and a forwarded frame met
+       on the ring, and later slices could take a response as a command.
+     - medium
+     - Every command is answered, only one command may be outstanding on the ring, and responses start with 0xFF,
+       which every slice forwards unchanged.
+     - bench ``ring``; unit test ``tests/unit/run_ring.sh``

@@ -1,0 +1,232 @@
+Perham-NPE slice specification
+==============================
+
+Perham-NPE is the number parser of a data-center analytics ingest accelerator. Each slice takes ASCII numeric fields
+from the field splitter, converts each to an IEEE 754 binary64 value rounded to nearest even with subnormals, and hands
+the result to the column writer. The chip carries eight identical slices, each a flat ASAP7 macro ``npe_slice`` with a
+core clock of 0.85 GHz, about 50,000 cells and four SRAMs. What the ports show is specified in the interface document
+(Perham-NPE slice interface). This document describes how the slice is built and why.
+
+Method
+------
+
+We use the Eisel-Lemire method. A field with at most 19 significant digits is an integer w below 2^64 times 10^q. We
+normalize w to wn (leading zeros lz), look up the 128 leading bits of 5^q in a table of 651 entries (q from -342 to
+308), and multiply wn by the high half. The top 55 bits of the 128-bit product give the mantissa and the rounding bit.
+When the nine bits below them are all ones, the product might sit just below a rounding boundary and we cannot tell
+which side it falls on. We then multiply wn by the low half as well and add the top of that product into the low word
+of the first. This second pass settles every case that the table can settle. The table entries are truncated for q of
+0 and above and rounded up (floor plus one) for q below 0, and a halfway test for q from -4 to 23 detects exact ties,
+which the method needs to round them to even.
+
+A second pass is skipped when the entry's low half is zero (q from 0 to 27), since it cannot change the product.
+Fields the fast path cannot finish go to the exception queue, and software finishes them.
+
+An exact binary fraction such as 2.5 or 0.75 is always ambiguous on its first pass. Its value has few bits, and the
+rounded-up entry puts the product just under an exact boundary, so the nine bits read as all ones. Columns of such
+fractions are common in real data, so the slice predicts them early (see flow control).
+
+Pipeline
+--------
+
+Edge n is counted from the clock edge that accepts a field's last beat (n = 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Unit
+     - Work
+   * - 0
+     - IN
+     - input stage
+     - port flops under the north pins, with the prefix counts of ``in_tkeep`` computed ahead of them
+   * - 1
+     - ALN
+     - field aligner
+     - compacts kept bytes into the ``SLOT_CHARS`` slot at the current fill, marks over-length and lost-start fields
+   * - 2
+     - LOC
+     - locator
+     - classifies characters, prefix scans for sign, digits, point, exponent and malformed text
+   * - 3
+     - EXT
+     - digit extractor
+     - up to 19 significant digits in BCD, exponent digits, counts, q and the table index; text escalations
+   * - 4, 5
+     - RED
+     - digit reducer
+     - BCD to binary by a carry-save compressor tree, then a prefix adder; table address at edge 4, entry at edge 5
+   * - 6
+     - NRM
+     - scaler
+     - leading-zero count and shift; issue register or issue queue; divisibility test for the exact-fraction prediction
+   * - 7 to 9
+     - MUL
+     - scaler
+     - 64 x 64 radix-4 Booth multiplier in three stages, with a sideband
+   * - 10
+     - RND
+     - scaler
+     - ambiguity check, second-pass grant and correction
+   * - 11
+     - PACK
+     - round stage
+     - subnormal shift, round to nearest even, exponent, overflow, packing; value-entry escalation
+   * - 12
+     - OUT
+     - output queue
+     - result on ``out_tvalid``
+
+A field that needs no second pass leaves at edge 12. One that does takes the multiplier again at edge 10, its second
+product reaches RND at edge 13, and it leaves at edge 16. Fields that need no multiply (zero, infinity, malformed,
+escalated at EXT, unfinished) still take a multiplier slot with the operands held at zero, so that every field has the
+same latency and the issue logic sees one kind of traffic.
+
+The one-cycle loop is RND's decision. From the registered first product it checks the nine bits and whether the entry's
+low half is zero, applies the grant rule and selects what the issue register takes next: the second pass, the oldest
+waiting field or the field from NRM. The 64-bit correction add and the second ambiguity check only feed PACK, so they
+stay off the loop. RND, the issue mux and the issue register are placed together.
+
+The multiplier's sideband carries wn, the low half and the field's tag, sign, q, lz and wait count on a first pass, and
+the first product on a second pass, so back-to-back ambiguous fields need no extra storage in RND.
+
+Flow control
+------------
+
+Everything from IN to NRM runs without stalls. Two elastic points absorb the rest: the issue queue in front of the
+multiplier and the output queue after PACK.
+
+Every second pass takes a multiplier slot that a new field would otherwise have used, so the input repays it with one
+cycle in which no last beat is accepted. Any such cycle repays a slot, whether it comes from a gap in the traffic, a
+beat that is not a last beat, or ``in_tready`` held low for the purpose. The slot must reach the multiplier soon after
+the second pass took it, or the fields behind would wait too long.
+
+For exact binary fractions we predict the second pass. The extractor marks a field as a candidate when it has 1 to 17
+significant digits and q is from -27 to -1. With at most 17 digits the quotient w / 5^-q has at most 55 bits, so the
+first product is always ambiguous when w is a multiple of 5^-q, and the model confirms it for every such q. The scaler tests that on w by the modular inverse: w
+is a multiple of 5^n when w times the inverse of 5^n modulo 2^57 is at most (2^57 - 1) / 5^n. The test takes edges 5
+and 6, and its result lowers ``in_tready`` at edge 7, so at the latest the beat at edge 8 is refused. That refused slot
+reaches the multiplier at edge 14, four cycles after the second pass took one at edge 10. In a column of exact
+fractions every field therefore waits four cycles in the issue queue and leaves at edge 20 at the latest. A field
+without significant digits is never a candidate, because its product is zero.
+
+Other second passes (fields with 18 or 19 digits, values near a halfway point) are found only at RND. Their slot is
+requested when the second pass is granted and reaches the multiplier about six cycles later. The issue queue absorbs
+the difference under this rule: the second pass of field X is granted only if X waited at most 4 cycles (16 + 4 = 20)
+and no waiting field has waited 8 cycles (12 + 8 = 20). Otherwise X escalates with reason deadline. The oldest field
+never waits more than 8 cycles and at most one field arrives per cycle, so the queue needs at most 9 entries plus the
+NRM register.
+
+The output queue has 24 entries. ``in_tready`` falls when its free entries no longer cover every field in flight, so a
+result never finds it full. With ``out_tready`` high at most 20 fields are in flight, so full throughput needs no more.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Use
+   * - table bank 0, 1, 2
+     - ``fakeram_256x128``
+     - index q + 342 from 0 to 255, 256 to 511 and 512 to 650 (139 rows used in bank 2)
+   * - exception queue
+     - ``fakeram7_64x256``
+     - 64 entries of 256 bits
+
+Only the bank that holds a field's entry is enabled. A table write from the ring waits for a cycle without a lookup and
+asks the input control for one free slot. Every macro sits behind a wrapper module. We simulate both with our own
+behavioural models, because the kit's model of the 256x128 macro ORs new data into old and the kit ships no model of
+the 64x256 macro.
+
+An escalation reserves an exception queue entry and a place in a 4-place write buffer when it is decided, at EXT for
+text and at PACK for values. If either is missing the field gets status 3, so status 1 always has its entry. PACK is
+served before EXT in the same cycle because its field is older. The single SRAM port writes the buffer first and
+serves ring reads after.
+
+Clocks, resets and modes
+------------------------
+
+There are two clocks. ``core_clk`` runs the whole datapath and every SRAM. ``ring_clk`` runs only the ring node, which
+receives, forwards and answers frames. The node and the core's ring agent talk by a four-phase request and acknowledge
+handshake with held data. The request and acknowledge levels each pass a two-flop synchronizer, and the held data is
+copied only when the synchronized handshake says it is stable. The core copies a request in the first cycle it sees it,
+well inside the ring period for which the node holds it.
+
+Each reset pin passes a two-flop synchronizer in its own domain, and every internal reset is synchronous, because the
+kit's scan flops have no asynchronous reset. The interface document gives what each reset alone does.
+
+The shift mode runs both clocks at 100 MHz with ``scan_en`` high and both resets inactive. ``scan_en`` drives the test
+enable of every clock gate. Flops are the kit's SDFH scan flops, stitched by location into seven chains on ``core_clk``
+and one on ``ring_clk``. No chain ends on a synchronizer's first stage.
+
+Timing budgets
+--------------
+
+The core period is 1176 ps. At SS a scan flop takes 95 ps (LVT) to 126 ps (RVT) from clock to output and needs 24 to
+31 ps of setup. With 28 ps of setup uncertainty, 5% on-chip variation on the data and clock paths (about 50 ps) and
+about 25 ps of skew, about 900 ps per stage remain for logic and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - stage logic and wire
+     - about 900 ps
+   * - input stream
+     - 440 ps input delay, so about 650 ps from the pins to the IN flops
+   * - ``in_tready``
+     - 540 ps output delay, so it leaves a flop next to its pin with about 500 ps to spare
+   * - output stream
+     - 500 ps output delay on ``out_*``, and 610 ps input delay on ``out_tready``, which feeds only the output register's
+       load and the read pointer
+   * - ring ports
+     - 4.0 ns of the 10 ns ring period
+   * - SRAM read
+     - 218 ps clock to output plus the 10% derate of a typical-only view, the run east along the bank row and the bank
+       mux, into the entry register at edge 5
+   * - latency
+     - 12 cycles, 16 with a second product, plus at most 4 cycles of waiting for a second-pass field and 8 for any other
+   * - crossings
+     - one core period of ``set_max_delay`` on the held data and handshake levels between the clocks
+
+Floorplan
+---------
+
+The slice is a strip five times as wide as tall, between the splitter to the north and the writer to the south. The
+first trial outline assumed 8,000 um2 of cells after scan and the clock tree plus 5,770 um2 of macros at 52% utilization,
+a core of about 365 by 73 um. The outline is recomputed from the first placed cell area and fixed at RTL freeze.
+
+The text enters on the north edge over x from 10 to 190 um, and the wide front end sits under those pins. The data
+narrows as it moves east through the reducer, the scaler and the multiplier, to RND, PACK and the output queue, whose
+results leave on the south edge over x from 305 to 360 um. The table banks, 84 by 16.72 um each, are turned 90 degrees
+and lie along the south edge from about x = 40 to 300 um with their pin edges facing north, so the address and data buses
+run east along the top of the bank row. The exception queue macro stands in the north-east corner with its pin edge
+facing west, and the clock, ring and scan pins are on the east edge below it. Macros are flush with the core edge, so no
+short rows form beside them.
+
+Signals use M1 to M7. M8 and M9 carry power only, and the supply pins are M9 straps. The clock enters from the east, and
+the SRAM clock pins hang on the register tree rather than a separate macro tree.
+
+Power
+-----
+
+Numeric columns are a fraction of ingest traffic, so an idle slice must cost little. Every register group (a stage's
+data, a queue entry, a counter) sits behind a clock gate whose enable is the group's valid or write enable, and the
+target is that 92% of flops are gated. The multiplier's operands are forced to zero from the registered issue valid,
+never from RND's decision, so the isolation adds nothing to the loop. Cells are LVT and RVT, and SLVT is allowed in
+repair up to 25% of cells. For the static IR-drop check each table macro is taken at 1.5 mW and the queue macro at
+0.8 mW, and the drop must stay within 2% per rail.
+
+Verification
+------------
+
+The reference model (``model/npe_model.py``) computes the correctly rounded value by exact rational arithmetic and,
+separately, the fast path as specified, from which it predicts second passes and escalations and generates the table
+and the test vectors. The self-checking testbench drives the slice at its ports only, from the interface document, and
+the sign-off command judges it with the rest of the design.

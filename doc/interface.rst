@@ -111,9 +111,9 @@ whose start the slice did not see, which happens only after a core reset. Such a
 * while the core is in reset, and afterwards until software sets the enable bit over the ring;
 * while the enable bit is clear;
 * when the output queue could not take a result for every field already accepted;
-* for one cycle for each multiplier slot that a second pass has taken, unless a cycle in which no last beat was
-  accepted has already repaid it (see throughput below);
-* for one cycle when a table write from the ring needs a free table cycle.
+* at the eighth edge after the last beat of a predicted exact binary fraction (see throughput below);
+* for one cycle for each slot owed to an unpredicted second pass or a table write from the ring, unless a cycle in
+  which no last beat was accepted has already repaid it.
 
 Field text and results
 ----------------------
@@ -181,18 +181,23 @@ overflow. No result is ever dropped.
 Throughput
 ----------
 
-The slice accepts one last beat per cycle. A field whose first product is ambiguous takes the multiplier a second time,
-and that slot is repaid by one cycle in which no last beat is accepted. A cycle repays an owed slot whenever no last
-beat is accepted in it, for whatever reason, so gaps in the traffic repay slots without holding ``in_tready`` low.
-Exact binary fractions (such as ``2.5``, ``0.75`` and ``0.03125``) are the common ambiguous case. They are predicted
-six cycles after their last beat when they have 1 to 17 significant digits, q is from -27 to -1, and w is a multiple of
-5 to the power -q, so their slot is repaid early. A zero is never predicted, because its product is not ambiguous.
+The slice accepts one last beat per cycle. A field whose first product is ambiguous takes the multiplier a second
+time, and the input repays that slot with one cycle in which no last beat is accepted.
+
+Exact binary fractions (such as ``2.5``, ``0.75`` and ``0.03125``) are the common ambiguous case. The slice predicts
+them when they have 1 to 17 significant digits, q is from -27 to -1, and w is a multiple of 5 to the power -q. For each
+predicted field ``in_tready`` is low at the eighth edge after its last beat, so that edge accepts no beat. A zero is
+never predicted, because its product is not ambiguous.
+
+Other second passes, and table writes from the ring, each owe one slot. An owed slot is repaid by the next edge at
+which no last beat is accepted, for whatever reason other than a prediction, so gaps in the traffic repay them without
+holding ``in_tready`` low. While a slot is still owed, ``in_tready`` is low at the next edge.
 
 Fields wait in an issue queue in front of the multiplier when a second pass takes the slot. The second pass of a field
 is granted only if that field itself waited at most 4 cycles and no waiting field has already waited 8 cycles.
 Otherwise the field escalates with reason 4. This rule keeps every result within 20 cycles. A column of exact binary
-fractions, or a mix of them with other fields, causes no such escalation. Unpredicted second passes (18 and 19 digits,
-values near a halfway point) in bursts can.
+fractions, or a mix of them with other fields, at any load causes no such escalation. Unpredicted second passes (18
+and 19 digits, values near a halfway point) in bursts can.
 
 Exception queue entries
 -----------------------

@@ -194,6 +194,7 @@ module npe_storage_tb;
   bit im_ready = 0;
   int im_in_flight = 0;
   int im_owed = 0;
+  bit im_hole = 0;
   int im_accepted = 0;
 
   // result schedule of the loop: cycle in which a result is offered to the output queue
@@ -218,6 +219,7 @@ module npe_storage_tb;
     im_ready = 0;
     im_in_flight = 0;
     im_owed = 0;
+    im_hole = 0;
     pipe_write.delete();
   endtask
 
@@ -311,10 +313,10 @@ module npe_storage_tb;
     check(i_tready == (im_ready && !reset), $sformatf("in_tready %b before the edge, expected %b", i_tready, im_ready && !reset));
     i_accept = i_tvalid && im_ready && !reset && i_last;
     check(i_field_accepted == i_accept, "field_accepted");
-    i_total = im_owed + int'(i_predict) + int'(i_recirculate) + int'(i_table);
-    i_repay = i_total > 0 && !i_accept;
+    i_total = im_owed + int'(i_recirculate) + int'(i_table);
+    i_repay = i_total > 0 && !i_accept && !im_hole;
     i_owed_next = i_total - int'(i_repay);
-    i_ready_next = i_enable && (int'(i_occupancy) + im_in_flight <= 22) && i_owed_next == 0;
+    i_ready_next = i_enable && (int'(i_occupancy) + im_in_flight <= 22) && i_owed_next == 0 && !i_predict;
     i_in_flight_next = im_in_flight + int'(i_accept) - int'(i_result);
 
     if (loop_mode && i_accept) begin
@@ -400,6 +402,7 @@ module npe_storage_tb;
       // input control, after the edge
       im_ready = i_ready_next;
       im_owed = i_owed_next;
+      im_hole = i_predict;
       im_in_flight = i_in_flight_next;
       if (i_accept) begin
         im_accepted++;
@@ -1005,21 +1008,41 @@ module npe_storage_tb;
     run_fields(8, trace);
     check(trace[0] == 0 && trace[1] == 0 && trace[2] == 0 && count_low(trace) == 3, $sformatf("three slots give three low cycles (%p)", trace));
 
-    // a gap in the traffic repays the slot, in_tready stays high
-    i_predict = 1'b1;
+    // a gap in the traffic repays an owed slot, in_tready stays high
+    i_recirculate = 1'b1;
     i_tvalid = 1'b0;
     cycle();
-    i_predict = 1'b0;
+    i_recirculate = 1'b0;
     check(i_tready, "gap repays the slot");
     run_fields(4, trace);
     check(count_low(trace) == 0, "no low cycle after a gap");
 
-    // a beat that is not a last beat repays too
+    // a gap never stands in for a prediction's own hole
     i_predict = 1'b1;
+    i_tvalid = 1'b0;
+    cycle();
+    i_predict = 1'b0;
+    check(!i_tready, "a prediction lowers in_tready despite a gap");
+    run_fields(4, trace);
+    check(count_low(trace) == 0, "nothing owed after the prediction's hole");
+
+    // the prediction's hole repays nothing else
+    i_predict = 1'b1;
+    i_recirculate = 1'b1;
+    i_tvalid = 1'b1;
+    i_last = 1'b1;
+    cycle();
+    i_predict = 1'b0;
+    i_recirculate = 1'b0;
+    run_fields(6, trace);
+    check(trace[0] == 0 && count_low(trace) == 1, $sformatf("hole and owed slot give two low cycles (%p)", trace));
+
+    // a beat that is not a last beat repays too
+    i_recirculate = 1'b1;
     i_tvalid = 1'b1;
     i_last = 1'b0;
     cycle();
-    i_predict = 1'b0;
+    i_recirculate = 1'b0;
     check(i_tready, "non-last beat repays the slot");
     run_fields(4, trace);
     check(count_low(trace) == 0, "no low cycle after a non-last beat");

@@ -304,8 +304,10 @@ payload. The response starts once the core has acted and is followed by at least
      - none
 
 Only one command may be outstanding on the whole ring. The controller sends the next command only after the response
-to the previous one has come back. Bytes that reach a slice while it sends a response, and a frame for a slice whose
-previous command is still in progress, are dropped without a response. Because responses start with 0xFF, no later
+to the previous one has come back. Bytes that reach a slice while it sends a response or in the idle cycle after it,
+and a frame for a slice whose previous command is still in progress, are dropped without a response. A frame of one
+byte (the hop count alone) is answered with 0xFF, 0x00, 0x02. A response waits until a frame being forwarded has
+passed. Because responses start with 0xFF, no later
 slice takes a response for a command.
 
 The table entry for q is the 128 leading bits of 5 to the power q: truncated for q of 0 and above, and rounded up
@@ -345,7 +347,9 @@ A core reset alone flushes the pipeline, the issue queue, the output queue and t
 and the enable bit, and keeps the table. Fields in flight are lost without results, including any accepted in the two
 cycles before the reset took effect. ``in_tready`` and ``out_tvalid`` are low during the reset, and ``in_tready`` stays
 low until the enable bit is set. The first field accepted afterwards is handled normally if its first beat has bit 17
-set, and gets status 3 otherwise. A ring request that is still raised is served as a new one after the reset.
+set, and gets status 3 otherwise. A ring request that is still raised is served as a new one, 63 core cycles after the
+reset ends. The wait lets the node finish copying a response whose acknowledge the reset cut short, so a response is
+never a mix of old and new data.
 
 A ring reset alone flushes the ring node and leaves the core running. A command that the core had already copied is
 completed, including a table write, but its response is not sent. After the reset the node ignores bytes until

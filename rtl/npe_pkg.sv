@@ -72,6 +72,7 @@ package npe_pkg;
     logic [TAG_BITS-1:0] tag;
     logic signed [10:0] power;
     logic [5:0] leading_zeros;
+    logic signed [12:0] exponent_base;
     logic [63:0] normalized;
     logic [63:0] product_high;
     logic [63:0] product_low;

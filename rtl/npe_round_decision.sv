@@ -66,6 +66,31 @@ module npe_round_decision
                            & (&(first_low ^ second_high))
                            & (power < EXACT_LOWEST_POWER | power > EXACT_HIGHEST_POWER);
 
+  // biased binary exponent
+  // exponent_base = floor(q * 217706 / 2^16) + 1086 - leading_zeros, and bits 28..16 of q * 217706 are
+  // floor(q * log2(10)) for every q from -342 to 308. We form it here, off the grant path, so that PACK only adds the
+  // top product bit. The product is split into three constant tables on bits 10..8, 7..4 and 3..0 of q, with
+  // 1087 * 2^16 folded into the first, and ~leading_zeros at bit 16 supplies the remaining -leading_zeros - 1.
+  logic [28:0] top_table [8];
+  logic [28:0] middle_table [16];
+  logic [28:0] bottom_table [16];
+
+  for (genvar i = 0; i < 8; i++) begin : g_top
+    assign top_table[i] = 29'((i - 8 * (i / 4)) * 256 * 217706 + 1087 * 65536);
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_middle
+    assign middle_table[i] = 29'(i * 16 * 217706);
+    assign bottom_table[i] = 29'(i * 217706);
+  end
+
+  logic [28:0] exponent_sum;
+  logic signed [12:0] exponent_base;
+
+  assign exponent_sum = top_table[power[10:8]] + middle_table[power[7:4]] + bottom_table[power[3:0]]
+                        + {7'h7F, ~leading_zeros, 16'd0};
+  assign exponent_base = signed'(exponent_sum[28:16]);
+
   // rounding field
   logic field_clock;
   logic field_valid;
@@ -76,6 +101,7 @@ module npe_round_decision
   logic [TAG_BITS-1:0] field_tag;
   logic signed [10:0] field_power;
   logic [5:0] field_leading_zeros;
+  logic signed [12:0] field_exponent_base;
   logic [63:0] field_normalized;
   logic [63:0] field_high;
   logic [63:0] field_low;
@@ -98,6 +124,7 @@ module npe_round_decision
     field_tag <= tag;
     field_power <= power;
     field_leading_zeros <= leading_zeros;
+    field_exponent_base <= exponent_base;
     field_normalized <= normalized;
     field_high <= second_pass ? corrected_high : product[127:64];
     field_low <= second_pass ? low_sum[63:0] : product[63:0];
@@ -111,6 +138,7 @@ module npe_round_decision
   assign rounding_field.tag = field_tag;
   assign rounding_field.power = field_power;
   assign rounding_field.leading_zeros = field_leading_zeros;
+  assign rounding_field.exponent_base = field_exponent_base;
   assign rounding_field.normalized = field_normalized;
   assign rounding_field.product_high = field_high;
   assign rounding_field.product_low = field_low;

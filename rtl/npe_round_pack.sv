@@ -1,7 +1,7 @@
 // PACK stage: turns the corrected product of a scaled field into its binary64 result, and gives every other kind of
 // field its fixed result. The 54 leading product bits are rounded to nearest even, with ties only inside the exact
-// window of q, and the exponent comes from q by the fixed-point estimate of log2(10). Subnormal and overflow decisions
-// are taken from small tables on q, so they do not wait for that estimate. An escalating field asks the exception
+// window of q. RND delivers the biased exponent before the top-bit correction, so the exponent takes one small add
+// and the subnormal and overflow decisions are compares against constants. An escalating field asks the exception
 // queue for an entry in the same cycle, and its status shows whether the entry was granted.
 module npe_round_pack
   import npe_pkg::*;
@@ -21,12 +21,14 @@ module npe_round_pack
   logic [63:0] low;
   logic signed [10:0] power;
   logic [5:0] leading_zeros;
+  logic signed [12:0] exponent_base;
   logic upper;
 
   assign high = field.product_high;
   assign low = field.product_low;
   assign power = field.power;
   assign leading_zeros = field.leading_zeros;
+  assign exponent_base = field.exponent_base;
   assign upper = high[63];
 
   // normal mantissa and halfway test
@@ -47,68 +49,32 @@ module npe_round_pack
   assign rollover = rounded[53];
 
   // binary exponent
-  // Bits 28..16 of q * 217706 are floor(q * log2(10)) for every q from -342 to 308. A rollover to 2^53 leaves the
-  // fraction bits at zero and adds one to the exponent.
-  logic signed [12:0] power_log;
+  // A rollover to 2^53 leaves the fraction bits at zero and adds one to the exponent.
   logic [10:0] normal_exponent;
 
-  assign power_log = 13'((power * 29'sd217706) >>> 16);
-  assign normal_exponent = 11'(power_log + 13'sd1086 - signed'({7'd0, leading_zeros}) + signed'({12'd0, upper}) + signed'({12'd0, rollover}));
+  assign normal_exponent = 11'(exponent_base) + {10'd0, upper} + {10'd0, rollover};
 
   // exponent limits
-  // Only q up to -308 can give a subnormal and only q from 289 can overflow, whatever leading_zeros, upper and the
-  // rollover are. Inside those ranges both decisions come from 64-entry tables on the low six bits of q, which hold
-  // the same floor(q * 217706 / 2^16) evaluated at elaboration for the 64 values of q sharing the range's low bits.
-  localparam int SUBNORMAL_LIMIT = -308;
-  localparam int OVERFLOW_LIMIT = 289;
-
-  function automatic int power_log_of(input int q);
-    return int'((longint'(q) * 217706) >>> 16);
-  endfunction
-
-  // product shift to the subnormal mantissa, less leading_zeros
-  function automatic logic signed [8:0] subnormal_offset(input int index);
-    int q;
-    q = SMALLEST_POWER + (((index - SMALLEST_POWER) % 64) + 64) % 64;
-    return 9'(-1076 - power_log_of(q));
-  endfunction
-
-  // largest leading_zeros that still overflows, less upper and the rollover
-  function automatic logic signed [8:0] overflow_headroom(input int index);
-    int q;
-    q = OVERFLOW_LIMIT + (((index - OVERFLOW_LIMIT) % 64) + 64) % 64;
-    return 9'(power_log_of(q) + 1086 - 2047);
-  endfunction
-
-  logic signed [8:0] offset_table [64];
-  logic signed [8:0] headroom_table [64];
-
-  for (genvar i = 0; i < 64; i++) begin : g_table
-    assign offset_table[i] = subnormal_offset(i);
-    assign headroom_table[i] = overflow_headroom(i);
-  end
-
-  // overflow
-  logic signed [9:0] overflow_margin;
+  // The result is subnormal when exponent_base + upper is at most zero, and it overflows when that sum reaches 2047.
+  // A rollover from 2046 gives exponent 2047 with a zero fraction, which is already infinity, so the overflow test
+  // leaves the rollover out.
   logic overflow;
-
-  assign overflow_margin = headroom_table[power[5:0]] + signed'({9'd0, upper}) + signed'({9'd0, rollover});
-  assign overflow = (power >= 11'(OVERFLOW_LIMIT)) && (overflow_margin >= signed'({4'd0, leading_zeros}));
-
-  // subnormal shift and rounding
-  // The mantissa shift (upper + 9) and the subnormal shift (1 - binary exponent) add up to one shift of the product
-  // word, leading_zeros + offset. A shift of 64 or more leaves zero, which is also the result the method asks for.
-  logic signed [9:0] subnormal_shift;
-  logic [53:0] shifted_high;
-  logic [53:0] subnormal_mantissa;
-  logic [52:0] subnormal_rounded;
   logic subnormal;
 
-  assign subnormal_shift = signed'({4'd0, leading_zeros}) + offset_table[power[5:0]];
-  assign shifted_high = 54'(high >> subnormal_shift[5:0]);
-  assign subnormal_mantissa = (subnormal_shift > 10'sd63) ? 54'd0 : shifted_high;
+  assign overflow = (exponent_base >= 13'sd2047) | ((exponent_base == 13'sd2046) & upper);
+  assign subnormal = upper ? (exponent_base <= -13'sd1) : (exponent_base <= 13'sd0);
+
+  // subnormal shift and rounding
+  // The mantissa shift (upper + 9) and the subnormal shift (1 - upper - exponent_base) add up to one shift of the
+  // product word by 10 - exponent_base. A shift of 64 or more leaves zero, which is also the result the method asks
+  // for, and below that the low six bits of the shift are enough.
+  logic [5:0] subnormal_shift;
+  logic [53:0] subnormal_mantissa;
+  logic [52:0] subnormal_rounded;
+
+  assign subnormal_shift = 6'd10 - exponent_base[5:0];
+  assign subnormal_mantissa = (exponent_base < -13'sd53) ? 54'd0 : 54'(high >> subnormal_shift);
   assign subnormal_rounded = subnormal_mantissa[53:1] + {52'd0, subnormal_mantissa[0]};
-  assign subnormal = (power <= 11'(SUBNORMAL_LIMIT)) && (subnormal_shift >= 10'sd10 + signed'({9'd0, upper}));
 
   // packed value
   // A subnormal that rounds up to 2^52 carries into the exponent field and gives the smallest normal number.

@@ -104,6 +104,11 @@ module npe_round_pack_tb;
     return 64;
   endfunction
 
+  // biased exponent that RND delivers, before the top product bit is added
+  function automatic logic signed [12:0] exponent_base_of(input int q, input int lz);
+    return 13'(((217706 * q) >>> 16) + 63 - lz + 1023);
+  endfunction
+
   // reference rounding, written step by step from the method
   function automatic logic [63:0] reference_value(input logic [63:0] high, input logic [63:0] low, input int q, input int lz, input logic sign);
     int upperbit;
@@ -171,6 +176,7 @@ module npe_round_pack_tb;
     scaled.tag = 16'($urandom());
     scaled.power = 11'(q);
     scaled.leading_zeros = 6'(lz);
+    scaled.exponent_base = exponent_base_of(q, lz);
     scaled.normalized = normalized;
     scaled.product_high = high;
     scaled.product_low = low;
@@ -211,6 +217,7 @@ module npe_round_pack_tb;
     value.tag = 16'($urandom());
     value.power = 11'(random_power());
     value.leading_zeros = 6'($urandom());
+    value.exponent_base = exponent_base_of(int'(value.power), int'(value.leading_zeros));
     value.normalized = random_word();
     value.product_high = random_word() | 64'h4000_0000_0000_0000;
     value.product_low = random_word();
@@ -298,6 +305,8 @@ module npe_round_pack_tb;
     logic [63:0] expected_data;
     logic [63:0] mantissa;
     int power2;
+    // the loops below set q and leading_zeros after the field is drawn
+    value.exponent_base = exponent_base_of(int'(value.power), int'(value.leading_zeros));
     expected_data = reference_value(value.product_high, value.product_low, int'(value.power), int'(value.leading_zeros), value.sign);
     power2 = ((217706 * int'(value.power)) >>> 16) + 1086 + int'(value.product_high[63]) - int'(value.leading_zeros);
     scaled_checked++;
@@ -459,6 +468,9 @@ module npe_round_pack_tb;
       value.kind = field_kind_t'($urandom() % 6);
       value.escalate = ($urandom() % 4 == 0);
       value.valid = ($urandom() % 5 != 0);
+      if (value.kind != KIND_SCALE || value.escalate) begin
+        value.exponent_base = 13'($urandom());
+      end
       cycle(value, 1'($urandom()), 1'b0);
     end
 

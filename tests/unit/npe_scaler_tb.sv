@@ -126,6 +126,11 @@ module npe_scaler_tb;
     return value[127:0];
   endfunction
 
+  // biased binary exponent before the top product bit (algorithm step 8)
+  function automatic logic signed [12:0] exponent_base_of(int q, logic [5:0] lz);
+    return 13'(((217706 * q) >>> 16) + 63 - int'(lz) + 1023);
+  endfunction
+
   function automatic logic [63:0] power_of(int base, int n);
     logic [63:0] value;
     value = 1;
@@ -316,11 +321,13 @@ module npe_scaler_tb;
           || rounding_field.power !== 11'(f.q) || rounding_field.escalate !== expected.escalate
           || rounding_field.reason !== expected.reason
           || (f.kind == KIND_SCALE && (rounding_field.leading_zeros !== f.lz || rounding_field.normalized !== f.wn
+              || rounding_field.exponent_base !== exponent_base_of(f.q, f.lz)
               || rounding_field.product_high !== expected.high || rounding_field.product_low !== expected.low))) begin
-        fail($sformatf("edge %0d: field %0d (tag %h, w %0d, q %0d) got kind %0d escalate %0b reason %0d H %h L %h, expected kind %0d escalate %0b reason %0d H %h L %h",
+        fail($sformatf("edge %0d: field %0d (tag %h, w %0d, q %0d) got kind %0d escalate %0b reason %0d exponent %0d H %h L %h, expected kind %0d escalate %0b reason %0d exponent %0d H %h L %h",
                        edge_index, expected.id, f.tag, f.w, f.q, rounding_field.kind, rounding_field.escalate,
-                       rounding_field.reason, rounding_field.product_high, rounding_field.product_low, f.kind,
-                       expected.escalate, expected.reason, expected.high, expected.low));
+                       rounding_field.reason, rounding_field.exponent_base, rounding_field.product_high,
+                       rounding_field.product_low, f.kind, expected.escalate, expected.reason,
+                       exponent_base_of(f.q, f.lz), expected.high, expected.low));
       end else begin
         passed++;
       end

@@ -113,7 +113,8 @@ def check_grammar(results, slots, entries):
         (b"1e309", 0, 0, "infinity", 1, 309, infinity),
         (b"-1e0999", 0, 0, "infinity", 1, 999, sign_bit | infinity),
         (b"12345678901234567890", 1, 1, "escalated", 0, 0, 0),
-        (b"12345678901234567890e99999", 1, 1, "escalated", 0, 0, 0),
+        # too many digits and exponent digits at once: the digits win, if the text fits the slot at all
+        (b"12345678901234567890e9999", *((1, 1, "escalated") if slots >= 25 else (3, 0, "unfinished")), 0, 0, 0),
         (b"1e1000", 1, 2, "escalated", 0, 0, 0),
         (b"1e-0001000", 1, 2, "escalated", 0, 0, 0),
         (b"1" * slots, 1, 1, "escalated", 0, 0, 0),

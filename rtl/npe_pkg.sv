@@ -2,7 +2,7 @@
 package npe_pkg;
 
   // slot size, 24 to 40 characters
-  parameter int SLOT_CHARS = 32;
+  parameter int SLOT_CHARS = 24;
 
   // stream widths
   localparam int BEAT_BYTES = 32;

@@ -1,0 +1,93 @@
+# npe_slice functional mode (ps, fF)
+
+# core clock
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# built tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# scan off
+# scan_en is low in functional mode, so every scan flop takes D and every clock gate follows its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R \
+  [get_ports {in_tdata[*] in_tkeep[*] in_tuser[*] in_tvalid out_tready ring_in_data[*] ring_in_valid}]
+set_load 4 [get_ports {in_tready out_tdata[*] out_tuser[*] out_tvalid ring_out_data[*] ring_out_valid}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macros have a typical view only, so they take 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# input stream
+set stream_in [get_ports {in_tdata[*] in_tkeep[*] in_tuser[*] in_tvalid}]
+set_input_delay {*}$core_outside -max 440 $stream_in
+set_input_delay {*}$core_outside -min 0 $stream_in
+set_output_delay {*}$core_outside -max 540 [get_ports in_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports in_tready]
+
+# output stream
+set stream_out [get_ports {out_tdata[*] out_tuser[*] out_tvalid}]
+set_output_delay {*}$core_outside -max 500 $stream_out
+set_output_delay {*}$core_outside -min 0 $stream_out
+set_input_delay {*}$core_outside -max 610 [get_ports out_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports out_tready]
+
+# ring
+set ring_in [get_ports {ring_in_data[*] ring_in_valid}]
+set ring_out [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay {*}$ring_outside -max 4000 $ring_in
+set_input_delay {*}$ring_outside -min 0 $ring_in
+set_output_delay {*}$ring_outside -max 4000 $ring_out
+set_output_delay {*}$ring_outside -min 0 $ring_out
+
+# scan ports
+# Chains 0 to 6 run on core_clk and chain 7 on ring_clk. The scan pins carry no data in this mode
+# and keep the stream budgets of their clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 440 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 500 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
+
+# asynchronous resets
+# Each reset pin is sampled by a two-flop synchronizer in its own domain. The bound keeps the pin's wire within
+# one period of that clock, and the pin has no clock to hold against.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1176
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# core and ring crossing
+# The ring node and the ring agent exchange a four-phase request and acknowledge through two-flop synchronizers,
+# and the command and response words are held until the other side has copied them. Held words that arrive
+# within one core period are settled before the synchronized strobe can sample them, and hold has no meaning
+# between the unrelated clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1176
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1176
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -3,7 +3,8 @@
 // w * inverse(5^n) mod 2^57 is at most floor((2^57 - 1) / 5^n), because multiplying by
 // the inverse permutes the residues and maps the multiples onto the lowest ones. Stage A
 // forms that product from radix-4 Booth digits of w and reduces it to carry-save form
-// (registered at 6), and stage B adds and compares in the next cycle.
+// (registered at 6), and stage B adds and compares in the next cycle. The compare drives
+// the slot request and one flop at edge 7, which carries the mark to the scaler.
 module npe_exact_predictor #(
   parameter int CONTEXT_BITS = 4
 ) (
@@ -14,8 +15,9 @@ module npe_exact_predictor #(
   input  logic [56:0] significand,
   input  logic [4:0] power_low,
   input  logic [CONTEXT_BITS-1:0] context_in,
-  output logic [CONTEXT_BITS-1:0] context_out,
-  output logic divisible
+  output logic divisible,
+  output logic predicted,
+  output logic [CONTEXT_BITS-1:0] context_out
 );
 
   localparam int WIDTH = 57;
@@ -173,6 +175,7 @@ module npe_exact_predictor #(
   logic [WIDTH-1:0] sum_row;
   logic [WIDTH-1:0] carry_row;
   logic [4:0] index;
+  logic [CONTEXT_BITS-1:0] context_a;
 
   npe_clock_gate u_stage_a_gate (
     .clock(clock),
@@ -185,7 +188,7 @@ module npe_exact_predictor #(
     sum_row <= g_level[LEVELS].rows[0];
     carry_row <= g_level[LEVELS].rows[1];
     index <= power_low;
-    context_out <= context_in;
+    context_a <= context_in;
   end
 
   always_ff @(posedge clock) begin
@@ -220,5 +223,30 @@ module npe_exact_predictor #(
   assign wrapped = carry_out(sum_row, carry_row, 1'b0);
   assign margin_carry = carry_out(partial_sum, partial_carry, 1'b1);
   assign divisible = check_valid & ((margin_top & margin_carry) | (wrapped & (margin_top ^ margin_carry)));
+
+  // stage B register
+  // The compare result feeds only the slot request and this flop, so that stage B can be
+  // placed next to the input control. The scaler merges the mark into the field's record
+  // one cycle later.
+  logic stage_b_clock;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      predicted <= 1'b0;
+    end else begin
+      predicted <= divisible;
+    end
+  end
+
+  npe_clock_gate u_stage_b_gate (
+    .clock(clock),
+    .enable(check_valid),
+    .scan_enable(scan_enable),
+    .gated_clock(stage_b_clock)
+  );
+
+  always_ff @(posedge stage_b_clock) begin
+    context_out <= context_a;
+  end
 
 endmodule

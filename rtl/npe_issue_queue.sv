@@ -18,6 +18,7 @@ module npe_issue_queue #(
   input  logic pop,
   input  logic mark_enable,
   input  logic [2:0] mark_slot,
+  output logic mark_held,
   output logic head_valid,
   output logic [META_BITS-1:0] head_meta,
   output logic [OPERAND_BITS-1:0] head_operands,
@@ -129,7 +130,11 @@ module npe_issue_queue #(
   assign head_operands = operands[head];
   assign head_wait_ok = waited[head] <= RECIRCULATE_WAIT_LIMIT;
 
-  // A mark decided in this cycle for the head reaches the issue register directly.
+  // A mark arriving in this cycle for the head reaches the issue register directly.
   assign head_predicted = predicted[head] | (mark_enable && mark_slot == head);
+
+  // A marked field is written one edge before its mark arrives, so its slot is not yet
+  // written again and a clear valid bit means it was issued at that edge.
+  assign mark_held = entry_valid[mark_slot];
 
 endmodule

@@ -65,11 +65,15 @@ module npe_scaler
 
   // divisibility prediction
   logic [2:0] queue_tail;
-  logic check_bypassed;
-  logic [2:0] check_slot;
   logic divisible;
-  logic mark_enable;
-  logic [2:0] late_predicted;
+  logic predicted;
+  logic mark_bypassed;
+  logic [2:0] mark_slot;
+  logic mark_held;
+  logic mark_queue;
+  logic mark_issued;
+  logic mark_multiplier;
+  logic [2:0] pipeline_predicted;
 
   npe_exact_predictor #(
     .CONTEXT_BITS(4)
@@ -81,20 +85,32 @@ module npe_scaler
     .significand(reduced_field.significand[56:0]),
     .power_low(reduced_field.power[4:0]),
     .context_in({select_nrm, queue_tail}),
-    .context_out({check_bypassed, check_slot}),
-    .divisible(divisible)
+    .divisible(divisible),
+    .predicted(predicted),
+    .context_out({mark_bypassed, mark_slot})
   );
 
   assign predict_slot_request = divisible;
-  assign mark_enable = divisible & ~check_bypassed;
 
-  // A field issued at edge 6 has left for the multiplier before its test is done, so its
-  // mark follows it in step with the multiplier's stages.
+  // The mark is registered at edge 7 beside stage B and merged at edge 8 into the field's
+  // record wherever the field is then. RND reads it with the first product, which is
+  // registered at edge 9 at the earliest. Issued at 6, the field is in the multiplier's
+  // second stage at edge 8, so the mark joins the chain there and meets the product at 9.
+  // Issued at 7, it joins at the first stage and meets the product at 10. Issued at 8, it
+  // takes the head bypass into the issue register. Issued later, it is written into the
+  // field's queue entry at 8 and leaves with the entry.
+  assign mark_queue = predicted & ~mark_bypassed & mark_held;
+  assign mark_issued = predicted & ~mark_bypassed & ~mark_held;
+  assign mark_multiplier = predicted & mark_bypassed;
+
+  // prediction marks beside the multiplier stages
   always_ff @(posedge clock) begin
     if (reset) begin
-      late_predicted <= '0;
+      pipeline_predicted <= '0;
     end else begin
-      late_predicted <= {late_predicted[1:0], divisible & check_bypassed};
+      pipeline_predicted[0] <= mark_issued;
+      pipeline_predicted[1] <= pipeline_predicted[0] | mark_multiplier;
+      pipeline_predicted[2] <= pipeline_predicted[1];
     end
   end
 
@@ -117,8 +133,9 @@ module npe_scaler
     .write_operands(nrm_operands),
     .write_slot(queue_tail),
     .pop(queue_pop),
-    .mark_enable(mark_enable),
-    .mark_slot(check_slot),
+    .mark_enable(mark_queue),
+    .mark_slot(mark_slot),
+    .mark_held(mark_held),
     .head_valid(queue_head_valid),
     .head_meta(head_meta),
     .head_operands(head_operands),
@@ -275,7 +292,7 @@ module npe_scaler
     .normalized(product_normalized),
     .may_recirculate(product_payload[64]),
     .wait_ok(product_payload[65]),
-    .predicted(product_payload[66] | late_predicted[2]),
+    .predicted(product_payload[66] | pipeline_predicted[2]),
     .first_high_top(product_payload[118:64]),
     .first_low(product_payload[63:0]),
     .grant(grant),

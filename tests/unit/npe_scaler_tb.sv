@@ -93,6 +93,10 @@ module npe_scaler_tb;
   int oldest_limit_binding = 0;
   int outputs = 0;
 
+  // Granted predicted fields by wait before the first issue (0, 1, 2, 3 or more), that is
+  // issued at edge 6, 7, 8 or later, as the mark reaches each of them by another route.
+  int predicted_grants [4] = '{0, 0, 0, 0};
+
   int last_grants;
   int last_denials;
   int last_predictions;
@@ -376,6 +380,7 @@ module npe_scaler_tb;
             grants++;
             expect_second_event[edge_index + 1] = 1'b1;
             if (!fields[product].predicted) expect_recirculate[edge_index + 1] = 1'b1;
+            else predicted_grants[fields[product].waited > 3 ? 3 : fields[product].waited]++;
           end else begin
             denials++;
             result.escalate = 1'b1;
@@ -646,6 +651,12 @@ module npe_scaler_tb;
     expect_that(oldest_limit_binding == 0, $sformatf("the limit of 8 refused %0d grants", oldest_limit_binding));
     expect_that(expect_round.num() == 0, $sformatf("%0d fields never came out", expect_round.num()));
     expect_that(max_latency <= 13, $sformatf("latency %0d edges past arrival, over 13", max_latency));
+    foreach (predicted_grants[i]) begin
+      expect_that(predicted_grants[i] > 0, $sformatf("no granted predicted field with wait %0d%s", i,
+                                                      i == 3 ? " or more" : ""));
+    end
+    $display("granted predicted fields by wait: 0: %0d, 1: %0d, 2: %0d, 3 or more: %0d", predicted_grants[0],
+             predicted_grants[1], predicted_grants[2], predicted_grants[3]);
     $display("outputs %0d, largest latency %0d edges after arrival", outputs, max_latency);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "scaler unit test failed");

@@ -1,0 +1,48 @@
+Placement and first clock tree
+==============================
+
+Place 1
+-------
+
+The first placement ran on the netlist synthesized while the scaler was still being written, with hierarchical
+synthesis. Before repair the worst path ended in PACK::
+
+   0* | ... | -198.510 | -17394.0 | -19622.0 | 222 | u_round_pack/result\[20\]$_SDFF_PN0_/D
+
+and after ``repair_timing`` it was still -105.7 ps (TNS -8,434 ps) at 48% utilization. PACK computed the binary
+exponent from q with a constant multiply, then the subnormal shift and rounding, all in one cycle. We moved the exponent
+arithmetic into RND, which had about 600 ps of slack on that output, and made PACK compare against constants (commit
+20ca228). A SAT check proved the new PACK equal to the old one.
+
+Place 2
+-------
+
+With flat synthesis, ``SLOT_CHARS`` = 24 and the exponent in RND, placement closed at WNS -59.6 ps and TNS -641 ps
+(14,984 um2, 41% utilization). The worst endpoints were::
+
+   u_scaler.u_round_decision.field_high[60]/D     -60
+   u_scaler.issue_multiplicand[59]/D              -40
+   u_scaler.u_exact_predictor.sum_row[55]/D       -20
+   u_input_control.ready/D                         -7
+
+The first three are long arithmetic (the correction increment of H, the normalizing shift, the predictor's carry-save
+tree) that timing repair can still size. The last one was a structural problem: the ``in_tready`` flop sat at
+x = 333 um, far from its pin on the north edge, because the predictor's stage B drove both that flop and the field's
+record in the scaler to the east.
+
+Clock tree 1
+------------
+
+After the clock tree on place 2 the path into ``u_input_control.ready`` failed by 221 ps before repair::
+
+   0* | ... | -220.871 | -14711.4 | -13746.8 | 273 | u_input_control.ready$_SDFF_PP0_/D
+
+Repair brought setup to -12.7 ps and hold to -66.2 ps. We removed the cause rather than rely on repair: stage B now
+drives only ``predict_slot_request`` and a local flop, and the predicted mark crosses the strip one cycle later and
+is merged into the field's record at edge 8 (commit a2d6720). The scaler's unit bench passes on three seeds with the
+change and fails without the merge.
+
+Place 3
+-------
+
+Placement of that RTL gave WNS -68.6 ps and TNS -865 ps (15,191 um2). It is the database the first route was built on.

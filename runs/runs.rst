@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at SS with 5% OCV and the specification's
+uncertainty, with placement parasitics before the clock tree and propagated clocks after it. Records of the runs that
+changed the design are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - pin-access trial
+     - scratch netlist
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0 upright, no access turned
+     - 
+     - ``r5_pin_access.rst``
+   * - slot-width synthesis
+     - eb5f03c
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13,800 at 24 characters
+     - ``slot_chars.rst``
+   * - place 1
+     - working tree at 07:56, scaler unfinished, hierarchical synthesis
+     - placement
+     - -105.7
+     - -8,434
+     - 
+     - 
+     - 
+     - 17,735
+     - ``placement.rst``
+   * - place 2
+     - eb5f03c
+     - placement
+     - -59.6
+     - -641
+     - 
+     - 
+     - 
+     - 14,984
+     - ``placement.rst``
+   * - clock tree 1
+     - eb5f03c
+     - clock tree and repair
+     - -12.7
+     - -48
+     - -66.2
+     - 
+     - 
+     - 
+     - ``placement.rst``
+   * - place 3
+     - a2d6720
+     - placement
+     - -68.6
+     - -865
+     - 
+     - 
+     - 
+     - 15,191
+     - ``placement.rst``

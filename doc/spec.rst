@@ -203,19 +203,45 @@ Floorplan
 ---------
 
 The slice is a strip five times as wide as tall, between the splitter to the north and the writer to the south. The
-first trial outline assumed 8,000 um2 of cells after scan and the clock tree plus 5,770 um2 of macros at 52% utilization,
-a core of about 365 by 73 um. The outline is recomputed from the first placed cell area and fixed at RTL freeze.
+plan assumed 8,000 um2 of cells and 5,770 um2 of macros at 52% utilization, a core of about 365 by 73 um, with the table
+banks turned 90 degrees along the south edge. The pin-access trial (``runs/r5_pin_access.rst``) showed that the router
+cannot reach the pins of a turned ``fakeram_256x128``: each M4 pin then lies across the M4 direction inside the macro's
+M4 obstruction, and the router found no access point for any of them. So the banks stand upright, and the strip must
+be at least one bank (84 um) tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die (um)
+     - Core (um)
+     - Utilization
+   * - 52% of the placed area (15,191 um2, place 3) at 5:1
+     - 391 x 78
+     - 382 x 76
+     - 52%
+   * - as built, set by the upright banks
+     - 442.80 x 88.56
+     - 438.48 x 84.24 (36,938 um2)
+     - 41% after placement
+
+The outline is the second row, fixed at RTL freeze. The core is 2.16 um inside the die and its height is a whole number
+of 2.16 um row groups, which puts a macro that is flush with the top edge on the M4 tracks. The utilization misses the
+specification's 52% because of the bank height, and the miss is listed in ``signoff/pending``.
 
 The text enters on the north edge over x from 10 to 190 um, and the wide front end sits under those pins. The data
-narrows as it moves east through the reducer, the scaler and the multiplier, to RND, PACK and the output queue, whose
-results leave on the south edge over x from 305 to 360 um. The table banks, 84 by 16.72 um each, are turned 90 degrees
-and lie along the south edge from about x = 40 to 300 um with their pin edges facing north, so the address and data buses
-run east along the top of the bank row. The exception queue macro stands in the north-east corner with its pin edge
-facing west, and the clock, ring and scan pins are on the east edge below it. Macros are flush with the core edge, so no
-short rows form beside them.
+narrows as it moves east through the reducer and the scaler, to RND, PACK and the output queue, whose results leave
+on the south edge over x from 305 to 360 um. The three banks stand on the south edge at x = 152, 202 and 252 um,
+mirrored so that their pins face east toward the scaler, between the front end and the multiplier. Their address comes
+from the extractor to the west and their data goes east to NRM. The exception queue macro stands flush in the
+north-east corner with its pin edge facing west, and the clock, ring and scan pins are on the east edge below it.
+Macros are flush with the core edge, and rows stop 3.24 um beside and 1.08 um above and below each macro, which leaves
+room for the M4 escapes of the pins.
 
-Signals use M1 to M7. M8 and M9 carry power only, and the supply pins are M9 straps. The clock enters from the east, and
-the SRAM clock pins hang on the register tree rather than a separate macro tree.
+Signals use M1 to M7. M8 and M9 carry power only, and the supply pins are M9 straps. The grid has M1 and M2 rails, M5
+and M6 straps for the cells, and M7 to M9 straps for the supply, and each macro gets M5 straps that meet its M4 supply
+bars. The clock enters from the east, and the SRAM clock pins hang on the register tree rather than a separate macro
+tree.
 
 Power
 -----

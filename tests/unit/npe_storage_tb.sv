@@ -470,7 +470,7 @@ module npe_storage_tb;
     return {random_word(), random_word()};
   endfunction
 
-  // table helpers
+  // table tasks
   task automatic table_write(input int index, input logic [127:0] data);
     int wait_cycles;
     t_write_request = 1'b1;
@@ -493,7 +493,7 @@ module npe_storage_tb;
     t_read_valid = 1'b0;
   endtask
 
-  // exception queue helpers
+  // exception queue tasks
   task automatic queue_command(input bit remove, output bit empty, output logic [255:0] entry);
     int wait_cycles;
     if (remove) begin

@@ -72,7 +72,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=load25",
+      "+test=backpressure",
+      "+test=fractions",
+      "+test=burst",
+      "+test=escalations",
+      "+test=resets",
+      "+test=rewrite",
+      "+test=corner",
+      "+test=ring"
     ]
   },
   "spec": "doc/spec.rst",

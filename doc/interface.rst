@@ -163,7 +163,9 @@ own copy, found by tag. A result other than status 0 carries a data word of zero
 The fast path computes the correctly rounded value for every field it finishes. A field escalates from the fast path
 with reason 3 when its product is still ambiguous after the second pass, which the reference model has never seen
 happen, and with reason 4 when the issue rule below refuses its second pass. A field escalates only if an exception
-queue entry and a write-buffer place can be reserved when the decision is made. Otherwise it gets status 3.
+queue entry and a place in the 4-place write buffer can be reserved when the decision is made. Otherwise it gets
+status 3. The buffer writes one entry per cycle into the queue, so escalations at up to one per cycle always find a
+place while the queue has room.
 
 Output stream and latency
 -------------------------
@@ -195,9 +197,10 @@ holding ``in_tready`` low. While a slot is still owed, ``in_tready`` is low at t
 
 Fields wait in an issue queue in front of the multiplier when a second pass takes the slot. The second pass of a field
 is granted only if that field itself waited at most 4 cycles and no waiting field has already waited 8 cycles.
-Otherwise the field escalates with reason 4. This rule keeps every result within 20 cycles. A column of exact binary
-fractions, or a mix of them with other fields, at any load causes no such escalation. Unpredicted second passes (18
-and 19 digits, values near a halfway point) in bursts can.
+Otherwise the field escalates with reason 4, and counter 6 counts it whether or not a queue entry was free. This rule
+keeps every result within 20 cycles. A column of predicted exact binary fractions (up to 17 significant digits), or a
+mix of them with other fields, at any load causes no such escalation. Unpredicted second passes (18 and 19 digits,
+values near a halfway point) in bursts can.
 
 Exception queue entries
 -----------------------

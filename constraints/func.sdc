@@ -20,9 +20,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R \
-  [get_ports {in_tdata[*] in_tkeep[*] in_tuser[*] in_tvalid out_tready ring_in_data[*] ring_in_valid}]
-set_load 4 [get_ports {in_tready out_tdata[*] out_tuser[*] out_tvalid ring_out_data[*] ring_out_valid}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

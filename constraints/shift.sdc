@@ -23,9 +23,8 @@ set_case_analysis 1 [get_ports core_rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R \
-  [get_ports {in_tdata[*] in_tkeep[*] in_tuser[*] in_tvalid out_tready ring_in_data[*] ring_in_valid}]
-set_load 4 [get_ports {in_tready out_tdata[*] out_tuser[*] out_tvalid ring_out_data[*] ring_out_valid}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

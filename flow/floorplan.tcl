@@ -139,24 +139,75 @@ set halo_y 1.08
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # pins
-# Input stream on the north edge over the front end, output stream on the south edge beside the round stage,
-# and clocks, resets, ring and scan on the east edge below the queue.
-set north {}
-set south {}
-set east {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  switch -glob $name {
-    in_* { lappend north $name }
-    out_* { lappend south $name }
-    default { lappend east $name }
+# Each interface is spread evenly and in bit order along its stretch of edge: the input stream byte by byte (data,
+# then its keep bit) over the front end, the output stream beside the round stage, and clocks, resets, ring and
+# scan on the east edge below the queue, the clocks on M6.
+proc spread_pins {names layer edge from to} {
+  set die [[ord::get_db_block] getDieArea]
+  set width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  set step [expr {double($to - $from) / [llength $names]}]
+  set i 0
+  foreach name $names {
+    set along [expr {$from + ($i + 0.5) * $step}]
+    switch $edge {
+      north { set location [list $along [um [$die yMax]]] ; set size [list $width 0.2] }
+      south { set location [list $along 0] ; set size [list $width 0.2] }
+      east { set location [list [um [$die xMax]] $along] ; set size [list 0.2 $width] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr i
   }
 }
+# Every pin is snapped to its layer's nearest track, which PPL-0070 reports for each.
+suppress_message PPL 70
+
+set north {}
+for {set byte 0} {$byte < 32} {incr byte} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend north "in_tdata\[[expr {8 * $byte + $bit}]\]"
+  }
+  lappend north "in_tkeep\[$byte\]"
+}
+for {set bit 0} {$bit < 18} {incr bit} {
+  lappend north "in_tuser\[$bit\]"
+}
+lappend north in_tvalid in_tready
+spread_pins $north M5 north 10 190
+
+set south {}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend south "out_tdata\[$bit\]"
+}
+for {set bit 0} {$bit < 18} {incr bit} {
+  lappend south "out_tuser\[$bit\]"
+}
+lappend south out_tvalid out_tready
+spread_pins $south M5 south 305 360
+
+set east {}
+foreach bus {scan_in scan_out} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend east "$bus\[$bit\]"
+  }
+}
+lappend east scan_en ring_out_valid
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend east "ring_out_data\[$bit\]"
+}
+lappend east ring_in_valid
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend east "ring_in_data\[$bit\]"
+}
+lappend east ring_rst_n core_rst_n
 set queue_bottom [um [[$queue getBBox] yMin]]
-set_io_pin_constraint -pin_names $north -region top:10-190
-set_io_pin_constraint -pin_names $south -region bottom:305-360
-set_io_pin_constraint -pin_names $east -region right:[expr {$core_y0 + 2}]-[expr {$queue_bottom - 2}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+spread_pins $east M4 east [expr {$core_y0 + 2}] [expr {$queue_bottom - 6}]
+spread_pins {ring_clk core_clk} M6 east [expr {$queue_bottom - 6}] [expr {$queue_bottom - 2}]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "pins without a place: $unplaced" }
 
 # power grid
 # M1 and M2 rails, M5 and M6 straps for the cells, M7 to M9 straps for the supply, and the supply pins on M9.

@@ -5,9 +5,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 THREADS ?= 4
 
-.PHONY: synth floorplan place clean FORCE
+.PHONY: synth floorplan place cts global_route route finish gds clean FORCE
 
 # ---------------------------------------------------------------------------
 # physical flow
@@ -30,6 +31,10 @@ OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offs
 SYNTH_INPUTS = flow/config.mk constraints/func.sdc $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/kit.tcl flow/floorplan.tcl constraints/func.sdc
 PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/kit.tcl flow/place.tcl constraints/func.sdc
+CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/kit.tcl flow/scan.tcl flow/cts.tcl constraints/func.sdc
+GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/kit.tcl flow/global_route.tcl constraints/func.sdc
+ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
+FINISH_INPUTS = $(FLOW_BUILD)/5_route.odb flow/kit.tcl flow/finish.tcl constraints/func.sdc
 
 # A stage reruns when the content of its inputs changes: the hash file is rewritten only then.
 define hash_inputs
@@ -41,6 +46,11 @@ endef
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+global_route: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_route.odb
+finish: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/synth.hash: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS))
@@ -50,6 +60,18 @@ $(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/1_synth.v FORCE
 
 $(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	$(call hash_inputs,$(PLACE_INPUTS))
+
+$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call hash_inputs,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call hash_inputs,$(GLOBAL_ROUTE_INPUTS))
+
+$(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/5_1_grt.odb FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call hash_inputs,$(FINISH_INPUTS))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
 	$(ORFS) clean_synth
@@ -64,5 +86,43 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/3_place.log
 
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.hash
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_cts.log
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.hash
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_1_grt.log
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/finish.hash
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log
+
+# GDS
+# Streamed as the flow's own GDS step does: the platform's .lyt with its LEF paths relative to the DEF's folder,
+# the standard cells' GDS merged in, and the fakeram macros, which have no GDS in the platform, left empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(STREAM_LEFS) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=npe_slice -rd in_def=$< \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
+
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# checks and continuous integration
+include mk/checks.mk

@@ -1,0 +1,124 @@
+# Scan stitching and clock tree of npe_slice
+
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set reports $build/reports
+file mkdir $reports
+
+# design
+read_db $build/3_place.odb
+source flow/kit.tcl
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+
+# cells kept out of repair
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4_ASAP7*}]
+
+# wire parasitics
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5 at 19, so the clock takes M5's values.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# scan chains
+source flow/scan.tcl
+
+# macro clock pins
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers. Their clock
+# pins come off the net for the build and are joined to the register tree afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[[$pin getNet] getName] ne "core_clk"} { error "[$inst getName]/clk is not on core_clk" }
+  $pin disconnect
+  lappend macro_clock_pins $pin
+}
+
+# clock tree
+# The clock gates are clocked with the free registers, not ahead of them by their own subtree's insertion delay.
+# Balanced the other way, the free registers were delayed by chains of up to 12 buffers and every gate's enable
+# lost 350 ps (setup TNS -65.9 ns against -12.0 ns before repair). Dummy loads are left out, because with two
+# corners loaded the tree builder picks them from the FF Liberty and finds no master for them (CTS-0118).
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -no_insertion_delay -repair_clock_nets -dont_use_dummy_load
+
+# SRAM clocks on the register tree
+# Each SRAM takes the leaf net of the ungated core_clk tree whose buffer is nearest its clock pin. Leaves behind a
+# clock gate are never used, because the SRAM runs on the free clock.
+proc free_core_leaf {net} {
+  foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "core_clk"}] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master]} { return 0 }
+    return [free_core_leaf [[[$iterm getInst] findITerm A] getNet]]
+  }
+  return 0
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![$iterm isOutputSignal]} { incr sinks }
+  }
+  if {$sinks > 0 && [free_core_leaf $net]} { lappend leaf_nets $net }
+}
+foreach pin $macro_clock_pins {
+  set pin_box [$pin getBBox]
+  set best ""
+  set best_distance 0
+  foreach net $leaf_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+        set driver [[$iterm getInst] getName]
+      }
+    }
+  }
+  if {$best eq ""} { error "no ungated core_clk leaf for [[$pin getInst] getName]" }
+  $pin connect $best
+  puts [format "clock: %s/clk on %s, driver %s %.1f um away" [[$pin getInst] getName] [$best getName] $driver \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# constraints with the built tree
+# The port budgets now count from the mean register arrival. scan_en is left free, so that the shift paths along
+# the chains get hold repair too.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# repair
+# Setup is repaired first, at SS, and hold after it at FF with a margin for the parasitics still to come.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# detailed placement
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $build/4_cts.odb
+
+# timing
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > $reports/4_cts_latency.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -digits 1 > $reports/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_cell_usage -verbose -file $reports/4_cts_cells.rpt

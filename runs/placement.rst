@@ -45,4 +45,13 @@ change and fails without the merge.
 Place 3
 -------
 
-Placement of that RTL gave WNS -68.6 ps and TNS -865 ps (15,191 um2). It is the database the first route was built on.
+Placement of that RTL gave WNS -68.6 ps and TNS -865 ps (15,191 um2).
+
+Place 4
+-------
+
+The floorplan's pin spreading used integer division, so 195 stream pins piled up near x = 10 and 305 um. With the pins
+spread evenly over their ranges, placement of the same netlist closed at WNS -4.6 ps and TNS -58 ps (15,091 um2 with
+the macros, 41% of the core), with no slew, capacitance or fanout violation. The remaining paths run from the digit
+reducer into the predictor's carry-save registers (``sum_row`` and ``carry_row``). Hold at FF was -18.5 ps before the
+clock tree, which repairs it. This placement meets the aim of WNS within 5% of the period (-59 ps).

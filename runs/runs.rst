@@ -78,3 +78,13 @@ changed the design are beside this file.
      - 
      - 15,191
      - ``placement.rst``
+   * - place 4
+     - a2d6720
+     - placement, pins spread evenly
+     - -4.6
+     - -58
+     - 
+     - 
+     - 
+     - 15,091
+     - ``placement.rst``

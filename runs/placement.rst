@@ -55,3 +55,68 @@ spread evenly over their ranges, placement of the same netlist closed at WNS -4.
 the macros, 41% of the core), with no slew, capacitance or fanout violation. The remaining paths run from the digit
 reducer into the predictor's carry-save registers (``sum_row`` and ``carry_row``). Hold at FF was -18.5 ps before the
 clock tree, which repairs it. This placement meets the aim of WNS within 5% of the period (-59 ps).
+
+Worst path of each stage (place 4)
+----------------------------------
+
+The worst setup endpoint of each stage's registers at SS with placement parasitics and ideal clocks, from
+``report``-style queries on ``3_place.odb`` (``find_timing_paths`` to the D pins of each group). The two ring-agent
+rows are the crossing's held words under ``set_max_delay``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slack (ps)
+     - Endpoint
+   * - IN
+     - 11.4
+     - ``u_input_stage.beat_nulls_before[110]``
+   * - ALN
+     - 13.0
+     - ``u_field_aligner.g_position[16].position_code[3]``
+   * - LOC
+     - 56.5
+     - ``u_locator.located_malformed``
+   * - EXT
+     - 81.8
+     - ``u_digit_extractor.extracted_exact_candidate``
+   * - RED
+     - 1.3
+     - ``u_digit_reducer.reduced_significand[63]``
+   * - table entry
+     - 528.0
+     - ``u_table.table_entry[76]``
+   * - NRM, issue register
+     - -0.7
+     - ``u_scaler.issue_multiplicand[61]``
+   * - issue queue
+     - 32.2
+     - ``u_issue_queue.g_entry[6].stored_operands[159]``
+   * - predictor
+     - -4.6
+     - ``u_exact_predictor.carry_row[15]``
+   * - MUL (worst of three stages)
+     - 3.2
+     - ``u_multiplier.product[117]``
+   * - RND
+     - -0.7
+     - ``u_round_decision.field_high[63]``
+   * - PACK
+     - -1.8
+     - ``u_round_pack.result[33]``
+   * - output queue
+     - 168.2
+     - ``u_output_queue.out_tdata[55]``
+   * - exception queue
+     - 136.4
+     - ``u_exception_queue.g_place[0].place_entry[2]``
+   * - input control
+     - 15.7
+     - ``u_input_control.ready``
+   * - counters
+     - 38.3
+     - ``u_counters.counter_bank[5].counter.count[31]``
+
+Every stage is within 5 ps of the period at placement, which confirms the restated budget of about 900 ps of logic
+and wire per stage. The clock tree, the extracted wires and hold repair still come on top.

@@ -298,6 +298,7 @@ module npe_slice_tb;
     bit two_way;
     logic [63:0] old_data;
     int group;
+    bit buffer_race;
   } send_options_t;
 
   // Fields are cut into beats by the core-side process, so that the simulator holds that code once.
@@ -315,6 +316,7 @@ module npe_slice_tb;
     bit two_way;
     logic [63:0] old_data;
     int group;
+    bit buffer_race;
   } field_info_t;
 
   typedef struct {
@@ -382,6 +384,9 @@ module npe_slice_tb;
   // exception queue model
   room_event_t room_events[$];
   int same_cycle_escalations = 0;
+  int double_decision_run = 0;
+  int longest_double_run = 0;
+  int buffer_refusals = 0;
   int queue_reserved = 0;
   logic [255:0] expected_entries[int];
 
@@ -430,6 +435,9 @@ module npe_slice_tb;
 
   // in_tready seen low while a beat waited
   int refused_beat_cycles = 0;
+
+  // edge after which in_tready was first high once the core reset pin had risen
+  int ready_return_edge = NEVER;
 
   function automatic void clear_windows();
     for (int i = 0; i < WINDOWS; i++) begin
@@ -528,6 +536,12 @@ module npe_slice_tb;
     end
     if (value_decisions > 0 && text_decisions > 0) begin
       same_cycle_escalations++;
+      double_decision_run++;
+      if (double_decision_run > longest_double_run) begin
+        longest_double_run = double_decision_run;
+      end
+    end else begin
+      double_decision_run = 0;
     end
     for (int pass = 0; pass < 2; pass++) begin
       int i = 0;
@@ -683,6 +697,22 @@ module npe_slice_tb;
     return tag;
   endfunction
 
+  // Where escalations are decided faster than one per cycle, the 4-place write buffer can be full while the queue
+  // has room. The testbench does not model the buffer's cycle timing, so a field that found a queue entry may show
+  // status 3 instead, and its reservation is given back. Its entry must then be absent, which the drain checks.
+  function automatic void release_reservation(flight_t entry);
+    if (expected_entries.exists(entry.tag)) begin
+      expected_entries.delete(entry.tag);
+    end
+    queue_reserved--;
+    entries_written--;
+    if (entry.refused) begin
+      deadline_with_room--;
+      deadline_without_room++;
+    end
+    buffer_refusals++;
+  endfunction
+
   // Output monitor: one checker for every result
   function automatic void take_result(int edge_index);
     int tag = int'(out_tuser[15:0]);
@@ -716,6 +746,10 @@ module npe_slice_tb;
       end
       expected_status = entry.room_status;
       expected_data = '0;
+      if (entry.info.buffer_race && expected_status == STATUS_ESCALATED && status == STATUS_UNFINISHED) begin
+        release_reservation(entry);
+        expected_status = STATUS_UNFINISHED;
+      end
     end else begin
       expected_status = record.status;
       expected_data = record.data;
@@ -819,6 +853,7 @@ module npe_slice_tb;
       core_reset_rise = NEVER;
       core_reset_left = core_reset_request;
       core_reset_request = 0;
+      ready_return_edge = NEVER;
     end
     reset_window = (k >= core_reset_fall + 3) && (k <= core_reset_rise + 2);
     reset_may_act = (k >= core_reset_fall + 2) && (k <= core_reset_rise + 2);
@@ -880,6 +915,9 @@ module npe_slice_tb;
       end
       if (in_tvalid && !in_tready) begin
         refused_beat_cycles++;
+      end
+      if (in_tready && ready_return_edge == NEVER && k > core_reset_rise) begin
+        ready_return_edge = k - 1;
       end
     end
 
@@ -1115,6 +1153,7 @@ module npe_slice_tb;
     result.two_way = 1'b0;
     result.old_data = '0;
     result.group = 0;
+    result.buffer_race = 1'b0;
     return result;
   endfunction
 
@@ -1149,6 +1188,7 @@ module npe_slice_tb;
     info.two_way = choice.two_way;
     info.old_data = choice.old_data;
     info.group = choice.group;
+    info.buffer_race = choice.buffer_race;
     queued_fields[tag] = info;
     request.record = record;
     request.choice = choice;
@@ -1254,6 +1294,7 @@ module npe_slice_tb;
     info.two_way = 1'b0;
     info.old_data = '0;
     info.group = 0;
+    info.buffer_race = 1'b0;
     queued_fields[tag] = info;
   endfunction
 
@@ -1594,6 +1635,25 @@ module npe_slice_tb;
     // ---------------------------------------------------------------------------------------------------------------
     // Common vector selections
 
+    // A field record typed in by the testbench, for a value with one pass and status 0
+    function field_record_t typed_record(string text, logic [63:0] significand, int power, logic [63:0] data);
+      field_record_t record;
+      record.text = '0;
+      for (int i = 0; i < text.len(); i++) begin
+        record.text[8*i +: 8] = text[i];
+      end
+      record.length = text.len();
+      record.data = data;
+      record.status = STATUS_VALUE;
+      record.reason = REASON_NONE;
+      record.second_pass = 1'b0;
+      record.predicted = 1'b0;
+      record.significand = significand;
+      record.power = power;
+      record.origin = "typed";
+      return record;
+    endfunction
+
     function record_queue_t ordinary_fields();
       return select_records(set_random, -27, 0, 0, -1);
     endfunction
@@ -1783,6 +1843,7 @@ module npe_slice_tb;
       field_record_t short_fraction = find_text(set_fractions, "0.03125");
       record_queue_t column;
       record_queue_t everything;
+      record_queue_t near;
       int cycles;
       int next_ordinary = 0;
 
@@ -1817,7 +1878,30 @@ module npe_slice_tb;
         everything.push_back(ordinary[next_ordinary++]);
       end
 
-      start_slice(join_powers(collect_powers(column), collect_powers(everything)));
+      // Candidates of 17 digits that are not multiples of 5^-q, each with a residue w * inverse(5^-q) mod 2^57 a little
+      // under 2^57, so that the sum behind the divisibility test carries through its upper bits. Their values were
+      // converted with a correctly rounded decimal parser, and none needs a second pass.
+      near.push_back(typed_record("77774521482105872e-9", 64'd77774521482105872, -9, 64'h41928afa_e5edad29));
+      near.push_back(typed_record("76910234852251613e-10", 64'd76910234852251613, -10, 64'h415d56c3_df0dedd6));
+      near.push_back(typed_record("74367166431754839e-11", 64'd74367166431754839, -11, 64'h4126b1ef_54216e01));
+      near.push_back(typed_record("68390550489484326e-12", 64'd68390550489484326, -12, 64'h40f0b268_cece0fc0));
+      near.push_back(typed_record("85450981786050817e-13", 64'd85450981786050817, -13, 64'h40c0b08c_911dd4ff));
+      near.push_back(typed_record("77656634618755864e-14", 64'd77656634618755864, -14, 64'h40884487_e0828e3b));
+      near.push_back(typed_record("68170555062582598e-15", 64'd68170555062582598, -15, 64'h40510aea_5fc7fd68));
+      near.push_back(typed_record("96624792893840069e-16", 64'd96624792893840069, -16, 64'h40235330_7c445cff));
+      near.push_back(typed_record("71011007405757114e-17", 64'd71011007405757114, -17, 64'h3fe6b938_c31465a1));
+      near.push_back(typed_record("26916544785805314e-18", 64'd26916544785805314, -18, 64'h3f9b9002_be4e2f85));
+      near.push_back(typed_record("84555188171178960e-19", 64'd84555188171178960, -19, 64'h3f815120_86526630));
+      near.push_back(typed_record("78767595976860679e-20", 64'd78767595976860679, -20, 64'h3f49cf81_3e57b4c3));
+      near.push_back(typed_record("81728383829340490e-21", 64'd81728383829340490, -21, 64'h3f156cb2_f15bda49));
+      near.push_back(typed_record("52944532101739850e-22", 64'd52944532101739850, -22, 64'h3ed634e0_3781e15e));
+      near.push_back(typed_record("56419857372258736e-23", 64'd56419857372258736, -23, 64'h3ea2ee6d_c8cc290a));
+      near.push_back(typed_record("50374416350759729e-24", 64'd50374416350759729, -24, 64'h3e6b0b68_35699e8c));
+      near.push_back(typed_record("71529782260705854e-25", 64'd71529782260705854, -25, 64'h3e3eb8c8_612d241b));
+      near.push_back(typed_record("87259124624510945e-26", 64'd87259124624510945, -26, 64'h3e0dfb64_ce438add));
+      near.push_back(typed_record("44360128338217629e-27", 64'd44360128338217629, -27, 64'h3dc86322_0f4418f1));
+
+      start_slice(join_powers(join_powers(collect_powers(column), collect_powers(everything)), collect_powers(near)));
       queue_list(column, options(0, BEAT_BYTES, 0, 1));
       wait_idle("fractions, predicted columns", 20000);
       cycles = window_last[1] - window_first[1] + 1;
@@ -1838,6 +1922,22 @@ module npe_slice_tb;
           || cycles > window_fields[2] + window_granted[2] + window_refused_predicted[2]) begin
         report_error($sformatf("fractions: %0d cycles for %0d fields with %0d granted second passes", cycles,
                                window_fields[2], window_granted[2]));
+      end
+
+      // Non-multiples are never predicted, so back to back with ordinary fields they take one cycle each.
+      column.delete();
+      foreach (near[i]) begin
+        column.push_back(near[i]);
+        column.push_back(ordinary[next_ordinary++]);
+        column.push_back(near[(i * 7 + 3) % near.size()]);
+      end
+      queue_list(column, options(0, BEAT_BYTES, 0, 3));
+      wait_idle("fractions, non-multiples", 4000);
+      cycles = window_last[3] - window_first[3] + 1;
+      print_window("non-multiples beside the divisibility bound", 3);
+      if (window_ambiguous[3] != 0 || cycles != window_fields[3]) begin
+        report_error($sformatf("fractions: %0d cycles for %0d back-to-back fields that are not exact fractions",
+                               cycles, window_fields[3]));
       end
       drain_queue("fractions");
       check_counters("fractions");
@@ -1959,6 +2059,55 @@ module npe_slice_tb;
       end
       wait_idle("escalations, reads during traffic", 20000);
       drain_queue("escalations, reads during traffic");
+
+      // Twelve unpredicted fields in a row have their last four second passes refused on the deadline in four
+      // consecutive cycles, while text escalations behind them are decided one per cycle. The write buffer then takes
+      // two entries a cycle and writes one, so it fills and the last text escalation of those cycles finds no place.
+      // Every round stores one entry more than a multiple of four, padded with single text escalations, so that the
+      // full buffer meets each of its four places in turn.
+      buffer_refusals = 0;
+      for (int round = 0; round < 4; round++) begin
+        send_options_t choice = options(0, BEAT_BYTES, 0, 7);
+        int refusals_before = buffer_refusals;
+        int written_before = entries_written;
+        int padding;
+        choice.buffer_race = 1'b1;
+        traffic.delete();
+        for (int i = 0; i < 8; i++) begin
+          traffic.push_back(ordinary[10 + i]);
+        end
+        for (int i = 0; i < 12; i++) begin
+          traffic.push_back(unpredicted[i]);
+        end
+        for (int i = 0; i < 16; i++) begin
+          traffic.push_back(texts[(i * 3) % texts.size()]);
+        end
+        for (int i = 0; i < 10; i++) begin
+          traffic.push_back(ordinary[20 + i]);
+        end
+        longest_double_run = 0;
+        queue_list(traffic, choice);
+        wait_idle("escalations, two per cycle", 4000);
+        $display("note: round %0d: %0d cycles in a row with two escalations, %0d escalations found the write buffer full",
+                 round, longest_double_run, buffer_refusals - refusals_before);
+        if (buffer_refusals == refusals_before) begin
+          report_error($sformatf("escalations: round %0d, no escalation found the write buffer full", round));
+        end
+        traffic.delete();
+        padding = (1 - (entries_written - written_before)) & 3;
+        for (int i = 0; i < padding; i++) begin
+          traffic.push_back(texts[i]);
+          traffic.push_back(ordinary[2 * i]);
+          traffic.push_back(ordinary[2 * i + 1]);
+        end
+        queue_list(traffic, options(0, BEAT_BYTES, 0, 7));
+        wait_idle("escalations, padding", 4000);
+        if (((entries_written - written_before) & 3) != 1) begin
+          report_error($sformatf("escalations: round %0d stored %0d entries, not one more than a multiple of four", round,
+                                 entries_written - written_before));
+        end
+        drain_queue("escalations, two per cycle");
+      end
 
       // fill the queue with text escalations, then more text and value escalations find it full
       traffic.delete();
@@ -2104,6 +2253,26 @@ module npe_slice_tb;
         void'(queue_field(others[i], options(0, BEAT_BYTES, 0, 0)));
       end
       wait_idle("resets, core reset with a full output queue", 20000);
+
+      // set enable raised during a core reset
+      // The request is served 63 cycles after the reset ends, and the enable bit only then, so in_tready must stay low
+      // for at least 63 cycles after the edge that first sees the pin high.
+      core_reset_request = 200;
+      while (!core_pin_low) begin
+        @(posedge core_clk);
+      end
+      wait_ring(2);
+      set_enable(1'b1);
+      wait_core(4);
+      if (ready_return_edge == NEVER) begin
+        report_error("resets: in_tready stayed low after the enable bit raised during the core reset was set");
+      end else begin
+        $display("note: in_tready rose %0d cycles after the core reset pin rose", ready_return_edge - core_reset_rise);
+        if (ready_return_edge - core_reset_rise < 63) begin
+          report_error($sformatf("resets: in_tready rose %0d cycles after the core reset pin rose, before the 63-cycle wait for a held ring request",
+                                 ready_return_edge - core_reset_rise));
+        end
+      end
 
       // ring reset while the core holds a table write, then a read right after it
       for (int i = 0; i < 300; i++) begin
@@ -2314,8 +2483,10 @@ module npe_slice_tb;
       beat_t beat;
       int tag;
       int index;
+      int spot;
       bit loaded[int];
       int_queue_t powers;
+      record_queue_t spread;
 
       // the two halfway cases of the specification, with their values typed in
       if (halfway_a.length > 0 && halfway_a.data != 64'h4330_0000_0000_0002) begin
@@ -2360,6 +2531,43 @@ module npe_slice_tb;
         beat.gap = i % 2;
         queue_beat(beat);
         void'(queue_field(ordinary[i + 10], options(0, 5, 2, 0)));
+      end
+
+      // Fields whose middle beats keep one byte each, with neither first nor last bit set. The first middle beat of
+      // field p keeps byte p, so every byte position is at least once the only kept byte of such a beat.
+      for (int i = 0; i < 20; i++) begin
+        if (ordinary[i].length >= 3) begin
+          spread.push_back(ordinary[i]);
+        end
+      end
+      if (spread.size() == 0) begin
+        report_error("corner: no field of three or more characters for the one-byte beats");
+      end
+      for (int position = 0; position < BEAT_BYTES && spread.size() > 0; position++) begin
+        sample = spread[position % spread.size()];
+        tag = allocate_tag();
+        register_field(tag, sample);
+        beat = blank_beat();
+        beat.user[USER_START] = 1'b1;
+        spot = (position * 7 + 3) % BEAT_BYTES;
+        beat.data[8*spot +: 8] = text_byte(sample, 0);
+        beat.keep[spot] = 1'b1;
+        queue_beat(beat);
+        for (int k = 1; k < sample.length - 1; k++) begin
+          beat = blank_beat();
+          spot = (position + 5 * (k - 1)) % BEAT_BYTES;
+          beat.data[8*spot +: 8] = text_byte(sample, k);
+          beat.keep[spot] = 1'b1;
+          beat.gap = k % 2;
+          queue_beat(beat);
+        end
+        beat = blank_beat();
+        spot = (position * 3) % BEAT_BYTES;
+        beat.data[8*spot +: 8] = text_byte(sample, sample.length - 1);
+        beat.keep[spot] = 1'b1;
+        beat.user[USER_END] = 1'b1;
+        beat.user[16:1] = 16'(tag);
+        queue_beat(beat);
       end
       wait_idle("corner, malformed text and null beats", 20000);
       if (dropped_open_parts != 10) begin
@@ -2567,6 +2775,27 @@ module npe_slice_tb;
       end
       wait_ring(30);
       check_ring_quiet("ring, frames dropped during a response");
+
+      // A frame whose first byte arrives with the last byte of a response is dropped, so the response keeps its idle
+      // cycle: one for a later slice and one for this slice, which gets no answer.
+      for (int variant = 0; variant < 2; variant++) begin
+        check_ring_quiet("ring, frame at the end of a response");
+        push_frame({8'h00, 8'h02, 8'h00}, -1, 0);
+        while (response_bytes_seen() < 6) begin
+          @(posedge ring_clk);
+        end
+        if (variant == 0) begin
+          push_frame({8'h01, 8'h05, 8'h01}, -1, 0);
+        end else begin
+          push_frame({8'h00, 8'h02, 8'h01}, -1, 0);
+        end
+        wait_ring_sent();
+        ring_wait_frame(frame, 200);
+        void'(check_response($sformatf("ring, %s frame with the last response byte", (variant == 0) ? "hop 1" : "hop 0"),
+                             frame, 8'h02, 8'h00, 4));
+        wait_ring(30);
+        check_ring_quiet("ring, frame with the last response byte dropped");
+      end
 
       // remove one entry and read the occupancy, then drain
       read_head(entry, empty);

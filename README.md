@@ -24,7 +24,7 @@ the others from the project's own scripts.
 | sustained throughput | one field per cycle, one more per ambiguous field | 1600 fields, 311 ambiguous, 1909 cycles (excess -2) | same |
 | latency after the last beat | at most 20 cycles | 20 | same |
 | coverage of lines and branches | 90% | 99.45% and 98.65% | same |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 (five survivors open) | same |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `runs/signoff_front.rst` (86ee43e) |
 | constraints, early sign-off | pass | lock, taps, constrained, exceptions, sdc pass | `signoff --early` on place 4 (880ac66) |
 | setup at SS, placed, ideal clocks | 0 ps (aim -59 ps at placement) | WNS -4.6 ps, TNS -58 ps | place 4 (a2d6720) |
 | setup and hold after the clock tree | 0 ps | -9.8 ps setup, -66.2 ps hold (earlier netlist) | clock tree 1 (eb5f03c) |
@@ -54,7 +54,6 @@ Open:
   routing and have not run.
 - Utilization is 41% against the starting 52%, because turned banks have no pin access (`runs/r5_pin_access.rst`).
 - The cell count is about 20% over the estimate at the smallest slot width (`runs/slot_chars.rst`).
-- Five surviving mutants need better tests.
 - The power ratios and the gated-flop share on the final netlist, the scan shift simulation through every chain, the
   four-state reset simulation and the hand-off views (LEF, Liberty, SPEF) are not built yet.
 - RTL freeze is not declared.

@@ -57,10 +57,11 @@ The queue macro (``fakeram7_64x256``, R0, pin edge west) was reached on all 521 
 no DRC marker left. ``pin_access -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M5`` did not change the turned
 result. The global router does not model pin access, so its clean result says nothing here.
 
-The cause is in the kit's rules. Upright, each pin is met by an M4 wire running in M4's own direction. Turned, the
-pin edge is horizontal and M4 still runs horizontally, so a pin can only be met by a V4 via from M5, whose M4
-enclosure (46 x 24 nm) reaches into the obstruction on both sides of the pin. M4 is ``RECTONLY`` and
-``RIGHTWAYONGRIDONLY``, so no wrong-way stub is allowed either.
+The cause is in the kit's rules. Upright, each pin is met by an M4 wire running in M4's own direction (a planar
+access point). Turned, the pin edge is horizontal and M4 still runs horizontally, so a pin could only be met by a V4
+via from M5, whose M4 enclosure (46 x 24 nm) reaches into the obstruction on both sides of the 24 nm pin, or by a
+wrong-way M4 stub, which the router does not generate on this layer (M4 carries ``RECTONLY`` and
+``RIGHTWAYONGRIDONLY``).
 
 Decision
 --------
@@ -80,14 +81,14 @@ the core is 84.24 um (39 groups of eight rows) instead of 73 um, and the die sta
      - about 369 x 77
      - 365 x 73
      - 52%
-   * - upright banks, first synthesis
+   * - upright banks, flat synthesis with scan flops
      - 442.80 x 88.56
      - 438.48 x 84.24
-     - 47.8%
+     - 39.5%
 
-The first synthesis with scan flops gives 11,903 um2 of cells and 5,770 um2 of macros, for which 52% would need a
-core 80.73 um tall. The upright banks set the height instead, so the utilization misses the planned 52%, with this
-trial as its cause.
+The synthesized slice with its scan flops holds 8,828 um2 of cells and 5,770 um2 of macros, for which 52% would need
+a core 73.22 um tall, as planned. The upright banks set the height instead, so the utilization misses the planned
+52%, with this trial as its cause.
 
 Not checked here: the M7 to M9 part of the grid, which the trial did not build, and routing at the full design's
 density, which the first routed run of the slice will show.

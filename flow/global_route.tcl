@@ -16,7 +16,14 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # layers
 # Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry only the supply straps.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# The table banks block M1 to M4 over the full core height, so every east-west net crosses them on M6. With the
+# platform's 0.25 on every layer, the middle of bank 1 overflowed by one track in 120 gcells and 50 rounds did not
+# clear it. M6 keeps its full capacity, and the lower layers keep the platform's reserve for pin access.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.1
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.1
 
 # global route
 # Overflow stops the run here, with the congestion map in the reports, before any repair.

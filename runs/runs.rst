@@ -88,3 +88,13 @@ changed the design are beside this file.
      - 
      - 15,091
      - ``placement.rst``
+   * - route 1
+     - a2d6720
+     - global route, detailed route started
+     - -64.9
+     - -3,280
+     - +1.0
+     - 0
+     - not reached
+     - 15,710 after the tree
+     - ``first_route.rst``

@@ -10,9 +10,8 @@ the chip carries eight.
 ![Placed slice, 442.80 x 88.56 um: front end under the north input pins, the three upright table banks, the scaler and
 multiplier, and the exception queue macro in the north-east corner](runs/layout.png)
 
-The picture is the placement of run place 4 (commit a2d6720). The slice is **not signed off**: the flow stops before
-routing completes, and the open items are listed below and in `signoff/pending`.
-
+The picture is the placement of run place 4 (commit a2d6720). The slice is **not signed off**: the flow has not yet
+produced a routed database, and the open items are listed below and in `signoff/pending`.
 ## Targets and results
 
 Figures come from the runs named, on the commit given. Sign-off figures are from the machine's `signoff` command;
@@ -27,7 +26,8 @@ the others from the project's own scripts.
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `runs/signoff_front.rst` (86ee43e) |
 | constraints, early sign-off | pass | lock, taps, constrained, exceptions, sdc pass | `signoff --early` on place 4 (880ac66) |
 | setup at SS, placed, ideal clocks | 0 ps (aim -59 ps at placement) | WNS -4.6 ps, TNS -58 ps | place 4 (a2d6720) |
-| setup and hold after the clock tree | 0 ps | -9.8 ps setup, -66.2 ps hold (earlier netlist) | clock tree 1 (eb5f03c) |
+| setup and hold after the clock tree | 0 ps | -58.4 ps setup, -7.3 ps hold | route 1 (a2d6720) |
+| setup and hold at global route, after repair | 0 ps | -64.9 ps setup, +1.0 ps hold, no overflow | route 1 (a2d6720) |
 | cells | about 50,000 | 60,083 after synthesis (`SLOT_CHARS` = 24) | `runs/slot_chars.rst` (eb5f03c) |
 | starting utilization | 52% | 41% (upright banks set the strip height) | place 4 |
 | outline | 5:1 | 442.80 x 88.56 um die | place 4 |
@@ -47,11 +47,11 @@ constraints for both modes with the early sign-off passing, and the flow through
 
 Open:
 
-- Routing. Global routing of the first clock-tree database did not converge (overflow after 40 extra iterations).
-  The upright banks are full-height walls across the 84 um strip, so every signal crossing them uses M5 to M7 over the
-  bank, and two banks' read data cross the others on their way east. The next floorplan should group the banks at one
-  end of the strip or give them a routing channel. GDS, DRC, LVS, extraction, IR drop and the full sign-off run follow
-  routing and have not run.
+- Routing. The first pass reached global routing with no overflow (after giving M6 its full capacity, since the
+  upright banks block M1 to M4 across the whole strip) and -64.9 ps of setup slack after repair, and detailed routing
+  had started when the session ended (`runs/first_route.rst`). The clock tree left 381 ps of insertion spread on
+  `core_clk` between gated and free branches, which cost 3,265 hold buffers; that is the next fix. GDS, DRC, LVS,
+  extraction, power, IR drop and the full sign-off run follow routing and have not run.
 - Utilization is 41% against the starting 52%, because turned banks have no pin access (`runs/r5_pin_access.rst`).
 - The cell count is about 20% over the estimate at the smallest slot width (`runs/slot_chars.rst`).
 - The power ratios and the gated-flop share on the final netlist, the scan shift simulation through every chain, the

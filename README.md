@@ -12,6 +12,7 @@ multiplier, and the exception queue macro in the north-east corner](runs/layout.
 
 The picture is the placement of run place 4 (commit a2d6720). The slice is **not signed off**: the flow has not yet
 produced a routed database, and the open items are listed below and in `signoff/pending`.
+
 ## Targets and results
 
 Figures come from the runs named, on the commit given. Sign-off figures are from the machine's `signoff` command;

@@ -126,3 +126,4 @@ clean:
 
 # checks and continuous integration
 include mk/checks.mk
+include mk/power.mk

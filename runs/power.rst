@@ -1,0 +1,36 @@
+Power ratios and shares on place 4
+==================================
+
+The project's scripts measured the power targets on the placed database of place 4 (commit a2d6720), because no
+routed database exists yet. ``make power POWER_DESIGN=build/flow/3_place.odb`` simulates the testbench's workload,
+idle and load25 runs on the netlist written from that database, dumps each run's activity over the window the run
+prints, and reads it in OpenSTA at TT with placement wire estimates. ``make shares SHARES_DB=build/flow/3_place.odb``
+counts the gated flops and the SLVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Measured
+   * - idle standard-cell power
+     - at most 15% of full load
+     - 0.2141 mW against 18.1284 mW, 1.18%
+   * - 25%-load standard-cell power
+     - at most 40% of full load
+     - 7.1214 mW against 18.1284 mW, 39.28%
+   * - flops behind clock gates
+     - at least 92%
+     - 9,014 of 9,166, 98.34%
+   * - SLVT cells
+     - at most 25%
+     - 0 of 64,021, 0%
+
+Every pin of the netlist was annotated from the simulation (100%). The SRAM power in the same runs, about 9.67 mW in
+each, is an estimate from the macros' typical-only Liberty and is left out of the ratios, which cover standard cells
+only. The 25%-load ratio is close to its limit: the clock tree, which the placed database does not have yet, adds
+power that scales little with load, so the ratio must be measured again on the routed database.
+
+Each script was seen to fail on a bad input: the power self-test feeds the full-load activity as idle (100%, fails
+the 15% limit), and the shares self-test moves every gated flop onto the free clock and every cell to SLVT (0% gated,
+100% SLVT, both fail).

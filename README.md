@@ -35,9 +35,9 @@ the others from the project's own scripts.
 | routing, DRC, LVS, antennas | clean | not reached | |
 | setup and hold at SS and FF, extracted | 0 ps | not reached | |
 | static IR drop | at most 2% per rail | not reached | |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) at placement | place 4 |
-| flops behind clock gates | at least 92% | not measured by the project's check yet | |
-| idle and 25%-load power | at most 15% and 40% of full load | not measured yet | |
+| SLVT share | at most 25% of cells | 0 of 64,021 cells | `runs/power.rst`, place 4 (a2d6720) |
+| flops behind clock gates | at least 92% | 98.34% (9,014 of 9,166) | `runs/power.rst`, place 4 (a2d6720) |
+| idle and 25%-load power, standard cells at TT | at most 15% and 40% of full load | 1.18% and 39.28%, placement wires, no clock tree yet | `runs/power.rst`, place 4 (a2d6720) |
 
 ## What is closed and what is open
 
@@ -55,8 +55,9 @@ Open:
   extraction, power, IR drop and the full sign-off run follow routing and have not run.
 - Utilization is 41% against the starting 52%, because turned banks have no pin access (`runs/r5_pin_access.rst`).
 - The cell count is about 20% over the estimate at the smallest slot width (`runs/slot_chars.rst`).
-- The power ratios and the gated-flop share on the final netlist, the scan shift simulation through every chain, the
-  four-state reset simulation and the hand-off views (LEF, Liberty, SPEF) are not built yet.
+- The power ratios and shares were measured on the placed database only; the 25%-load ratio (39.28%) is close to its
+  limit and must be measured again with the clock tree. The scan shift simulation through every chain, the four-state
+  reset simulation and the hand-off views (LEF, Liberty, SPEF) are not built yet.
 - RTL freeze is not declared.
 
 ## Building and testing
@@ -68,6 +69,7 @@ Verilator, Python 3, and the machine's `signoff` command, which is the project's
 |---|---|
 | `make ci` | the test command: model checks, unit benches, sign-off lock, design, bench and mutants, the flow to global placement, `signoff --early` and the floorplan and scan check, side by side; prints `N passed, N failed` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages into `build/flow`, each rerun when the content of its inputs changes |
+| `make power`, `make shares` | the power ratios from the testbench's activity, and the gated-flop and SLVT shares |
 | `tb/run_bench.sh` | the slice testbench on the RTL |
 | `python3 model/check_model.py`, `python3 model/make_cases.py` | the reference model's checks, and the table and vectors |
 

@@ -37,8 +37,11 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # repair
-# Each round of repair is legalised and its moved nets routed again before the next estimate.
-repair_design
+# Each round of repair is legalised and its moved nets routed again before the next estimate. The slew and
+# capacitance margins and the hold margin cover the step from global-route estimates to extracted parasitics, which
+# in the first routed run left 13 pins over the 320 ps slew limit (long scan steps between clock gates and the
+# scan_en tree) and hold 8 ps short at FF.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
@@ -49,7 +52,7 @@ repair_timing -setup -repair_tns 100
 # Hold repair may use the kit's delay cells, which the platform bars with the other small cells. Plain buffers
 # stalled at -66 ps on paths that needed 180 ps between a free register and a gated one.
 unset_dont_use [get_lib_cells */HB*_ASAP7*]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt

@@ -21,6 +21,7 @@
     "rtl/npe_normalizer.sv",
     "rtl/npe_output_queue.sv",
     "rtl/npe_prefix_adder.sv",
+    "rtl/npe_prefix_incrementer.sv",
     "rtl/npe_prefix_or.sv",
     "rtl/npe_product_adder.sv",
     "rtl/npe_reset_synchronizer.sv",

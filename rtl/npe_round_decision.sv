@@ -56,8 +56,22 @@ module npe_round_decision
   logic still_ambiguous;
 
   assign second_high = product[127:64];
-  assign low_sum = {1'b0, first_low} + {1'b0, second_high};
-  assign high_top_increment = first_high_top + 55'd1;
+
+  // Both carry trees are written out, so that synthesis keeps the increment off the low word's carry. Left as
+  // adders, the mux below was folded into one ripple add of that carry into the high word (about 600 ps at SS).
+  npe_prefix_adder #(.WIDTH(65)) u_low_adder (
+    .addend({1'b0, first_low}),
+    .augend({1'b0, second_high}),
+    .sum(low_sum)
+  );
+
+  npe_prefix_incrementer #(.WIDTH(55)) u_high_incrementer (
+    .value(first_high_top),
+    .increment(1'b1),
+    .sum(high_top_increment),
+    .carry_out()
+  );
+
   assign corrected_high = low_sum[64] ? {high_top_increment, 9'h000} : {first_high_top, 9'h1FF};
 
   // The corrected words are all ones in the checked bits exactly when the low word and

@@ -37,7 +37,7 @@ module npe_round_pack
   logic exact_window;
   logic exact_halfway;
   logic round_up;
-  logic [53:0] rounded;
+  logic [52:0] rounded;
   logic rollover;
 
   assign mantissa = upper ? high[63:10] : high[62:9];
@@ -45,8 +45,13 @@ module npe_round_pack
   assign exact_window = (power >= -11'sd4) && (power <= 11'sd23);
   assign exact_halfway = (low <= 64'd1) && exact_window && (mantissa[1:0] == 2'b01) && dropped_zero;
   assign round_up = mantissa[0] & ~exact_halfway;
-  assign rounded = {1'b0, mantissa[53:1]} + {53'd0, round_up};
-  assign rollover = rounded[53];
+
+  npe_prefix_incrementer #(.WIDTH(53)) u_mantissa_incrementer (
+    .value(mantissa[53:1]),
+    .increment(round_up),
+    .sum(rounded[52:0]),
+    .carry_out(rollover)
+  );
 
   // binary exponent
   // A rollover to 2^53 leaves the fraction bits at zero and adds one to the exponent.
@@ -74,7 +79,13 @@ module npe_round_pack
 
   assign subnormal_shift = 6'd10 - exponent_base[5:0];
   assign subnormal_mantissa = (exponent_base < -13'sd53) ? 54'd0 : 54'(high >> subnormal_shift);
-  assign subnormal_rounded = subnormal_mantissa[53:1] + {52'd0, subnormal_mantissa[0]};
+
+  npe_prefix_incrementer #(.WIDTH(53)) u_subnormal_incrementer (
+    .value(subnormal_mantissa[53:1]),
+    .increment(subnormal_mantissa[0]),
+    .sum(subnormal_rounded),
+    .carry_out()
+  );
 
   // packed value
   // A subnormal that rounds up to 2^52 carries into the exponent field and gives the smallest normal number.

@@ -2,10 +2,14 @@ include = "signoff/npe_slice.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder. A kept run is judged with -D flow=build/flow/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -25,6 +25,7 @@ verilator --binary --timing -j 3 --build-jobs 3 -Wno-fatal -Wno-UNUSEDPARAM \
   "$root/rtl/npe_pkg.sv" \
   "$root/tb/cells/ICGx1_ASAP7_75t_R.sv" \
   "$root/rtl/npe_clock_gate.sv" \
+  "$root/rtl/npe_prefix_incrementer.sv" \
   "$root/rtl/npe_round_pack.sv" \
   "$root/tests/unit/npe_round_pack_tb.sv" > "$build/round_pack_build.log" 2>&1 || {
   cat "$build/round_pack_build.log"

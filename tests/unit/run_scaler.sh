@@ -16,6 +16,8 @@ verilator --binary --timing -j 2 -Wno-fatal --top-module npe_scaler_tb \
   "$rtl/npe_normalizer.sv" \
   "$rtl/npe_exact_predictor.sv" \
   "$rtl/npe_issue_queue.sv" \
+  "$rtl/npe_prefix_adder.sv" \
+  "$rtl/npe_prefix_incrementer.sv" \
   "$rtl/npe_round_decision.sv" \
   "$rtl/npe_booth_encoder.sv" \
   "$rtl/npe_compressor_3to2.sv" \

@@ -128,9 +128,12 @@ module npe_input_stage
   end
 
   // beat registers
+  // The gate opens on every transfer, kept bytes or not, because the OR over in_tkeep did not fit between the
+  // input delay and the gate's setup. An empty beat then loads its nulls and the unchanged fill, which the next
+  // beat reads exactly as it would have read the beat before it, and beat_valid stays low for it.
   npe_clock_gate u_beat_gate (
     .clock(clock),
-    .enable(beat_used),
+    .enable(in_tvalid & in_tready),
     .scan_enable(scan_enable),
     .gated_clock(beat_clock)
   );

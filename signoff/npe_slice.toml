@@ -33,6 +33,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.node_request", "u_ring_agent.agent_acknowledge"]
+reason = "request and acknowledge of the ring handshake, each a level held until the other side has answered"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.command_byte", "u_ring_node.index_word", "u_ring_node.held_entry"]
+reason = "the node holds command, index and entry from raising its request until the acknowledge, and the agent copies them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_agent.response_status", "u_ring_agent.response_length", "u_ring_agent.response_payload"]
+reason = "the agent holds the response from raising its acknowledge until the request falls, and the node copies it only once the synchronized acknowledge is seen"
+
 # Ports that the specification's budgets leave out: the clock and reset pins, the scan pins, and every
 # port in the shift mode. The values are the SDC's, and the functional budgets stand in the shift mode too.
 [[timing.port]]

@@ -127,3 +127,4 @@ clean:
 # checks and continuous integration
 include mk/checks.mk
 include mk/power.mk
+include mk/handoff.mk

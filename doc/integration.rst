@@ -7,10 +7,54 @@ writer and chains their register rings. This page is what the chip team needs be
 Views
 -----
 
-The hand-off views are the GDS, an abstract LEF, a timing model in Liberty at SS and at FF (each written in its own
-session with one corner loaded), the final netlist with scan, SPEF at each corner, and the two SDC files
-``constraints/func.sdc`` and ``constraints/shift.sdc``. In this release only the SDC files exist: the flow stops
-before a routed database, so the other views are not built yet (see the README for what is open).
+``make handoff`` writes the views of the routed database (``build/flow/6_final.odb``, or ``HANDOFF_DB``) to
+``build/handoff`` (``HANDOFF_DIR``). ``make -j2 handoff`` runs the two corners side by side, and the whole target
+took 2 minutes on a database of 71,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``npe_slice.lef``
+     - Abstract with every pin on its layout layer, and M1 to M9 blocked over the outline but for a 2.16 um strip along the west edge
+   * - ``npe_slice_slow.lib``, ``npe_slice_fast.lib``
+     - Timing model at SS (0.63 V, 100 C) and at FF
+   * - ``npe_slice_slow.spef``, ``npe_slice_fast.spef``
+     - Extracted parasitics of each corner's session
+   * - ``npe_slice.v``, ``npe_slice_pg.v``
+     - Final netlist with scan, without and with the supply connections, and without taps and fill
+   * - ``npe_slice.gds``
+     - Copy of the final GDS (``HANDOFF_GDS``)
+   * - ``npe_slice_func.sdc``, ``npe_slice_shift.sdc``
+     - The slice's functional and shift constraints, as committed
+   * - ``npe_slice_power.txt``
+     - Summary of ``make power``, present only when that was run after the database was written and read its SPEF
+   * - ``manifest.txt``
+     - Size and SHA-256 of each file, and the SHA-256 of the database
+
+Each timing model is written in an OpenROAD session of its own with only its corner loaded, because with both
+loaded the fast model takes the slow clock-to-output. The session extracts the database with the platform's OpenRCX
+rules and reads the functional SDC without its ``set_driving_cell`` line. A driving cell would be counted into
+every input arc, the clock's included, and the chip would then count its own driver a second time. The kit's
+extraction rules have a single corner, so the two SPEF files hold the same parasitics.
+
+The models carry the slice's clock tree (``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock pins),
+setup and hold values at an ideal input edge, and clock-to-output tables over the load. They hold neither the 5%
+OCV derate nor the clock uncertainty, which the chip applies itself. The functional SDC holds ``scan_en`` low, so
+that pin has no arcs, and the reset pins have setup arcs only. Note that each clock-to-output arc is the latest path
+to its port. In the first routed database the earliest path at FF was up to 93 ps shorter (``in_tready``, and 61 ps
+for ``out_tvalid``, 14 ps in the median over the outputs), so hold at the registers that the slice drives must be
+checked flat, with the netlist and SPEF. OpenSTA writes VDD and VSS into the models as plain input pins without
+arcs.
+
+The SDC files take their port budgets from ``at_mean_arrival``, which the sign-off tool's ``sdc.tcl`` provides, and
+name a register inside the slice as reference. They describe the slice alone and are not chip constraints.
+
+The target checks the views on every call and fails when a view is missing or empty, when a copy differs from its
+source, when a pin of the abstract is missing or on a layer other than its port's, when M1 to M7 are not blocked
+over the core, when the ports of a netlist or model differ from the layout's, when a SPEF lacks a signal net, or
+when a model lacks an arc of its port's clock or is not faster at FF than at SS on every clock arc.
 
 Placement
 ---------

@@ -5,8 +5,6 @@ set views $::env(HANDOFF_DIR)
 read_db $::env(HANDOFF_DB)
 
 # abstract
-# Every layer that the slice uses is blocked whole, so the chip routes over it only on M8 and M9 where the
-# slice's own grid leaves room, and reaches the pins from outside the outline.
 write_abstract_lef -bloat_occupied_layers $views/npe_slice.lef
 
 # netlists

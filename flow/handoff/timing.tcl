@@ -7,13 +7,13 @@ set work $::env(HANDOFF_WORK)
 read_db $::env(HANDOFF_DB)
 
 # one corner
-# Each corner gets a session of its own. With both loaded, the fast model took the slow clock-to-output,
+# Each corner gets a session of its own. With both loaded, a fast model takes the slow clock-to-output,
 # which hides hold misses at the chip.
 set process [dict get {slow SS fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-suppress_message STA 1212
 define_corners $corner
+suppress_message STA 1212
 foreach vt {LVT RVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
@@ -30,16 +30,29 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/npe_slice_$corner.spef
 read_spef $views/npe_slice_$corner.spef
 
+# every driver annotated
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "no parasitic annotation report to read"
+}
+if {$unannotated + $partial > 0} {
+  error "$unannotated drivers without parasitics and $partial with part of them"
+}
+
 # constraints without input drivers
-# write_timing_model adds the driving cell's delay to every arc from an input, the clock ports' included, and
-# the chip would count its own driver a second time. The model is therefore written from a copy of the
-# functional SDC without set_driving_cell, and the arcs take the input slew from the chip.
+# write_timing_model counts the driving cell into every arc from an input, the clock ports' too, and the
+# chip then counts its own driver a second time. We write the model from a copy of the functional SDC
+# without set_driving_cell, so the arcs start at an ideal input edge.
 set sdc [open constraints/func.sdc]
 set lines [split [read $sdc] \n]
 close $sdc
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines] || [string match *set_driving_cell* [join $kept \n]]} {
-  error "constraints/func.sdc: no set_driving_cell line found to leave out, or one left over"
+  error "constraints/func.sdc: no set_driving_cell line to leave out, or one left over"
 }
 set model_sdc $work/func_model_$corner.sdc
 set sdc [open $model_sdc w]

@@ -128,3 +128,4 @@ clean:
 include mk/checks.mk
 include mk/power.mk
 include mk/handoff.mk
+include mk/netsim.mk

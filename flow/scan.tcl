@@ -131,12 +131,52 @@ dict for {port flops} $domain_flops {
   }
 }
 set core_order [concat $heads(core_clk) [domain_order $rest(core_clk) $east $middle]]
+set ring_order [concat $heads(ring_clk) [domain_order $rest(ring_clk) $east $middle]]
+
+# chain ends
+# With scan_en low each scan_out shows the last flop of its chain. Every chain therefore ends on a flop of the free
+# clock with a synchronous reset, the one nearest the end it would otherwise have, so that no output is unknown
+# after reset.
+proc reset_flop {inst} {
+  set clock_net [[$inst findITerm CLK] getNet]
+  return [expr {[llength [$clock_net getBTerms]] > 0 && [regexp {\$_SDFF_P[PN][01]_$} [$inst getName]]}]
+}
+
+proc nearest_tail {order candidates used} {
+  lassign [center [lindex $order end]] x y
+  set best ""
+  set best_distance -1
+  foreach inst $candidates {
+    if {[lsearch -exact $used $inst] >= 0} continue
+    lassign [center $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no flop with a reset is left to end a chain" }
+  return $best
+}
+
+set core_candidates [lmap inst $rest(core_clk) { expr {[reset_flop $inst] ? $inst : [continue]} }]
+set ring_candidates [lmap inst $rest(ring_clk) { expr {[reset_flop $inst] ? $inst : [continue]} }]
+set count [llength $core_order]
+set tails {}
+foreach chain {0 1 2 3 4 5 6} {
+  set cut [lrange $core_order [expr {$chain * $count / 7}] [expr {($chain + 1) * $count / 7 - 1}]]
+  lappend tails [nearest_tail $cut $core_candidates $tails]
+}
+set core_order [lmap inst $core_order { expr {[lsearch -exact $tails $inst] < 0 ? $inst : [continue]} }]
 set count [llength $core_order]
 set chain_flops [dict create]
 foreach chain {0 1 2 3 4 5 6} {
-  dict set chain_flops $chain [lrange $core_order [expr {$chain * $count / 7}] [expr {($chain + 1) * $count / 7 - 1}]]
+  set cut [lrange $core_order [expr {$chain * $count / 7}] [expr {($chain + 1) * $count / 7 - 1}]]
+  dict set chain_flops $chain [concat $cut [list [lindex $tails $chain]]]
 }
-dict set chain_flops 7 [concat $heads(ring_clk) [domain_order $rest(ring_clk) $east $middle]]
+set ring_tail [nearest_tail $ring_order $ring_candidates {}]
+set ring_order [lmap inst $ring_order { expr {$inst ne $ring_tail ? $inst : [continue]} }]
+dict set chain_flops 7 [concat $ring_order [list $ring_tail]]
 
 # stitching
 # scan_in feeds the first SI through a port buffer. The RTL ties scan_out low, and the tie cells behind the
@@ -204,4 +244,5 @@ foreach inst [$block getInsts] {
 }
 dict for {chain flops} $chain_flops {
   if {[string match *first_stage* [[lindex $flops end] getName]]} { error "chain $chain ends on a synchronizer" }
+  if {![reset_flop [lindex $flops end]]} { error "chain $chain ends on a flop without a reset" }
 }

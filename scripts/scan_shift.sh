@@ -101,10 +101,15 @@ trace() {
     END {
       for (chain = 0; chain < 8; chain++) {
         count = 0
+        steps = 0
         inverters = 0
         problem = ""
         net = "scan_out[" chain "]"
         while (net != "scan_in[" chain "]") {
+          if (net ~ /^scan_in\[/) {
+            problem = sprintf("the chain starts at %s", net)
+            break
+          }
           if (!(net in driver)) {
             problem = sprintf("net %s has no buffer, inverter or scan flop driving it", net)
             break
@@ -116,7 +121,7 @@ trace() {
             inverters++
           }
           net = input_net[inst]
-          if (count > 100000) {
+          if (++steps > 1000000) {
             problem = "the trace runs in a loop"
             break
           }
@@ -166,7 +171,8 @@ check() {
   fi
   while read -r _ chain listed traced inverters verdict; do
     if [ "$verdict" = ok ]; then
-      echo "trace chain $chain: $listed flops in order from scan_in[$chain] to scan_out[$chain], $inverters inverting cells between them"
+      echo "trace chain $chain: $listed flops in order from scan_in[$chain] to scan_out[$chain]," \
+        "$inverters inverting cells between them"
     else
       echo "FAIL trace chain $chain: $verdict"
       failed=1
@@ -189,12 +195,13 @@ check() {
 }
 
 if [ $self_test = 0 ]; then
-  start=$SECONDS
+  begin=$EPOCHREALTIME
   result=$(check "$netlist" "$chains" run)
   status=$?
   echo "$result" | grep -v '^FLOPS '
-  echo "trace and shift: $((SECONDS - start)) s"
+  awk -v begin="$begin" -v end="$EPOCHREALTIME" 'BEGIN {printf "trace and shift: %.1f s\n", end - begin}'
   flops=$(echo "$result" | awk '$1 == "FLOPS" {print $2}')
+  flops=${flops:-0}
   if [ $status -eq 0 ]; then
     echo "scan shift: 8 chains, $flops flops, PASS"
   else
@@ -209,8 +216,7 @@ fi
 # polarity in the shift.
 damaged=$build/self_test
 mkdir -p "$damaged"
-awk 'NR == 3 {n = split($0, f, " "); t = f[101]; f[101] = f[102]; f[102] = t; $0 = f[1]; for (i = 2; i <= n; i++) $0 = $0 " " f[i]} {print}' \
-  "$chains" > "$damaged/swapped.txt"
+awk 'NR == 3 {swap = $101; $101 = $102; $102 = swap} {print}' "$chains" > "$damaged/swapped.txt"
 awk 'NR == 6 {sub(/ [^ ]+$/, "")} {print}' "$chains" > "$damaged/dropped.txt"
 head -n 7 "$chains" > "$damaged/missing.txt"
 
@@ -226,13 +232,13 @@ expect_failure() {
     echo "self-test $label: NOT caught, see $build/logs/scan_shift_self_test_$label.log"
   fi
 }
-start=$SECONDS
+begin=$EPOCHREALTIME
 length5=$(awk 'NR == 6 {print NF}' "$chains")
 expect_failure swapped '^FAIL trace chain 2: flop 101 ' "$damaged/swapped.txt"
 expect_failure dropped "^shift chain 5 (core_clk): FAIL, measured $length5 flops" "$damaged/dropped.txt"
 expect_failure missing '^FAIL trace chain 7: no line' "$damaged/missing.txt"
 expect_failure flipped '^shift chain 0 (core_clk): FAIL, measured [0-9]* flops [a-z ]*, expected' "$chains" 0
-echo "self-test runs: $((SECONDS - start)) s"
+awk -v begin="$begin" -v end="$EPOCHREALTIME" 'BEGIN {printf "self-test runs: %.1f s\n", end - begin}'
 if [ $caught -eq 4 ]; then
   echo "scan shift self-test: 4 of 4 damaged inputs fail, PASS"
 else

@@ -111,9 +111,10 @@ module scan_shift_tb;
 
   // The first delay at which every later sample equals the pattern, in either polarity, is the measured length.
   function automatic int measure(input int chain, output int inverted);
+    bit match;
     for (int delay = 0; delay <= cycles - MIN_MATCH; delay++) begin
       for (int polarity = 0; polarity < 2; polarity++) begin
-        bit match = 1'b1;
+        match = 1'b1;
         for (int cycle = delay; cycle < cycles && match; cycle++) begin
           match = samples[chain][cycle] == (pattern[chain][cycle - delay] ^ polarity[0]);
         end
@@ -127,10 +128,19 @@ module scan_shift_tb;
     return -1;
   endfunction
 
+  function automatic string polarity_name(input int inverted);
+    return inverted ? "inverted" : "not inverted";
+  endfunction
+
   initial begin
-    int longest = 0;
-    int failures = 0;
-    int flops = 0;
+    int longest;
+    int failures;
+    int flops;
+    int length;
+    int inverted;
+    string clock;
+
+    longest = 0;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), expected_length[chain])
@@ -165,22 +175,22 @@ module scan_shift_tb;
     join
 
     // verdict
+    failures = 0;
+    flops = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int inverted;
-      int length = measure(chain, inverted);
-      string polarity = inverted ? "inverted" : "not inverted";
-      string clock = chain == RING_CHAIN ? "ring_clk" : "core_clk";
+      length = measure(chain, inverted);
+      clock = chain == RING_CHAIN ? "ring_clk" : "core_clk";
       if (length < 0) begin
         $display("chain %0d (%s): FAIL, scan_out shows no delayed copy of the pattern within %0d cycles",
                  chain, clock, cycles - MIN_MATCH);
         failures++;
       end else if (length != expected_length[chain] || inverted != expected_inverted[chain]) begin
         $display("chain %0d (%s): FAIL, measured %0d flops %s, expected %0d flops %s", chain, clock, length,
-                 polarity, expected_length[chain], expected_inverted[chain] ? "inverted" : "not inverted");
+                 polarity_name(inverted), expected_length[chain], polarity_name(expected_inverted[chain]));
         failures++;
       end else begin
-        $display("chain %0d (%s): %0d flops, output %s, %0d bits checked, pass", chain, clock, length, polarity,
-                 cycles - length);
+        $display("chain %0d (%s): %0d flops, output %s, %0d bits checked, pass", chain, clock, length,
+                 polarity_name(inverted), cycles - length);
         flops += length;
       end
     end

@@ -90,11 +90,11 @@ changed the design are beside this file.
      - ``placement.rst``
    * - route 1
      - a2d6720
-     - global route, detailed route started
-     - -64.9
-     - -3,280
-     - +1.0
+     - GDS, sign-off in both modes
+     - -66.4
+     - -1,043
+     - -8.2
      - 0
-     - not reached
-     - 15,710 after the tree
-     - ``first_route.rst``
+     - 0 (router), no judged marker (sign-off)
+     - 15,859
+     - ``first_route.rst``, ``first_signoff.rst``

@@ -129,3 +129,4 @@ include mk/checks.mk
 include mk/power.mk
 include mk/handoff.mk
 include mk/netsim.mk
+include mk/signoff.mk

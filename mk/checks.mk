@@ -55,7 +55,7 @@ unit:
 	[ $$failed -eq 0 ]
 
 # sign-off front checks
-SIGNOFF_FRONT_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_FRONT_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-front:
 	signoff run signoff/npe_slice.toml --only $(SIGNOFF_FRONT_CHECKS) --out $(CI_BUILD)/signoff-front \

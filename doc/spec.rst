@@ -248,8 +248,10 @@ Power
 
 Numeric columns are a fraction of ingest traffic, so an idle slice must cost little. Every register group (a stage's
 data, a queue entry, a counter) sits behind a clock gate whose enable is the group's valid or write enable, and the
-target is that 92% of flops are gated. The multiplier's operands are forced to zero from the registered issue valid,
-never from RND's decision, so the isolation adds nothing to the loop. Cells are LVT and RVT, and SLVT is allowed in
+target is that 92% of flops are gated. The multiplier's operands are isolated by their own registers, which load only
+for fields that use the multiplier, so the array is still between such fields. Forcing the operands to zero between
+fields, as a first version did, made every field of a sparse stream switch the array twice, and it hung the issue
+valid on over 600 gates at the multiplier's first stage. Cells are LVT and RVT, and SLVT is allowed in
 repair up to 25% of cells. For the static IR-drop check each table macro is taken at 1.5 mW and the queue macro at
 0.8 mW, and the drop must stay within 2% per rail.
 

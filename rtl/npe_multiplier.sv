@@ -17,12 +17,9 @@ module npe_multiplier #(
   output logic [SIDEBAND_BITS-1:0] product_sideband
 );
 
-  // operand isolation
-  logic [63:0] multiplicand_isolated;
-  logic [63:0] multiplier_isolated;
-
-  assign multiplicand_isolated = multiplicand & {64{issue_valid}};
-  assign multiplier_isolated = multiplier & {64{issue_valid}};
+  // The operands come straight from the scaler's issue registers, which load only for fields that use the
+  // multiplier, so the array is still between such fields. Forcing them to zero there instead made every field of
+  // a sparse stream switch the array twice.
 
   // booth digits
   // The multiplier is unsigned, so the top digit (window 0, 0, bit 63) is 0 or +1 and selects the plain multiplicand.
@@ -31,7 +28,7 @@ module npe_multiplier #(
   logic [31:0] digit_two;
   logic [31:0] digit_negative;
 
-  assign booth_window = {multiplier_isolated, 1'b0};
+  assign booth_window = {multiplier, 1'b0};
 
   for (genvar i = 0; i < 32; i++) begin : g_digit
     npe_booth_encoder encoder (
@@ -49,7 +46,7 @@ module npe_multiplier #(
   logic [127:0] partial_product [33];
 
   for (genvar i = 0; i < 32; i++) begin : g_select
-    assign selected[i] = (({65{digit_one[i]}} & {1'b0, multiplicand_isolated}) | ({65{digit_two[i]}} & {multiplicand_isolated, 1'b0})) ^ {65{digit_negative[i]}};
+    assign selected[i] = (({65{digit_one[i]}} & {1'b0, multiplicand}) | ({65{digit_two[i]}} & {multiplicand, 1'b0})) ^ {65{digit_negative[i]}};
   end
 
   assign partial_product[0] = {60'd0, ~digit_negative[0], digit_negative[0], digit_negative[0], selected[0]};
@@ -58,7 +55,7 @@ module npe_multiplier #(
     assign partial_product[i] = 128'({1'b1, ~digit_negative[i], selected[i], 1'b0, digit_negative[i-1]}) << (2 * i - 2);
   end
 
-  assign partial_product[32] = {multiplicand_isolated & {64{multiplier_isolated[63]}}, 1'b0, digit_negative[31], 62'd0};
+  assign partial_product[32] = {multiplicand & {64{multiplier[63]}}, 1'b0, digit_negative[31], 62'd0};
 
   // tree level 1, 33 rows to 22
   logic [127:0] level1 [22];

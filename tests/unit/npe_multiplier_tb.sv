@@ -41,10 +41,7 @@ module npe_multiplier_tb;
   int failed = 0;
   int issued = 0;
   int products_checked = 0;
-  int idle_checks = 0;
   longint unsigned sequence_number = 0;
-  logic [127:0] idle_rows [33];
-  logic idle_rows_known = 1'b0;
 
   function automatic void check(input logic condition, input string message);
     if (condition) begin
@@ -100,28 +97,6 @@ module npe_multiplier_tb;
     end
   endtask
 
-  // while idle, the Booth selection and every data bit of the rows must stay at zero
-  task automatic check_isolation();
-    logic quiet;
-    quiet = (dut.multiplicand_isolated == '0) && (dut.multiplier_isolated == '0);
-    quiet = quiet && (dut.digit_one == '0) && (dut.digit_two == '0) && (dut.digit_negative == '0);
-    for (int i = 0; i < 32; i++) begin
-      quiet = quiet && (dut.selected[i] == '0);
-    end
-    if (idle_rows_known) begin
-      for (int i = 0; i < 33; i++) begin
-        quiet = quiet && (dut.partial_product[i] == idle_rows[i]);
-      end
-    end else begin
-      for (int i = 0; i < 33; i++) begin
-        idle_rows[i] = dut.partial_product[i];
-      end
-      idle_rows_known = 1'b1;
-    end
-    idle_checks++;
-    check(quiet, $sformatf("tree inputs toggle while idle (multiplicand %h, multiplier %h)", multiplicand, multiplier));
-  endtask
-
   // one cycle: check, then drive the next issue after the falling edge
   task automatic cycle(input logic valid, input logic [63:0] a, input logic [63:0] b, input logic reset_value);
     @(negedge clock);
@@ -142,10 +117,6 @@ module npe_multiplier_tb;
     if (valid) begin
       issued++;
       sequence_number++;
-    end
-    #1;
-    if (!valid) begin
-      check_isolation();
     end
   endtask
 
@@ -223,8 +194,7 @@ module npe_multiplier_tb;
     end
 
     check(products_checked > 10000, $sformatf("only %0d products were checked", products_checked));
-    check(idle_checks > 1000, $sformatf("only %0d idle cycles were checked", idle_checks));
-    $display("npe_multiplier_tb: %0d issued, %0d products checked, %0d idle cycles checked", issued, products_checked, idle_checks);
+    $display("npe_multiplier_tb: %0d issued, %0d products checked", issued, products_checked);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "npe_multiplier_tb failed");

@@ -344,6 +344,27 @@ module npe_scaler_tb;
     check_pulse("predict_slot_request", predict_slot_request, expect_predict.exists(edge_index), edge_index);
   endtask
 
+  // operand isolation
+  // The multiplier's operands may change only at an edge that issues a field to it, a scaled field's first pass or
+  // a second pass, so that the array is still between such fields.
+  logic [63:0] last_multiplicand = '0;
+  logic [63:0] last_multiplier = '0;
+  int isolation_checks = 0;
+
+  always @(posedge clock) begin
+    #2;
+    if (!reset && !(dut.u_multiplier.issue_valid && (dut.issue_second || dut.issue_kind == KIND_SCALE))) begin
+      isolation_checks++;
+      if (dut.u_multiplier.multiplicand !== last_multiplicand || dut.u_multiplier.multiplier !== last_multiplier) begin
+        fail($sformatf("multiplier operands changed without an issue to the multiplier (kind %0d)", dut.issue_kind));
+      end else begin
+        passed++;
+      end
+    end
+    last_multiplicand = dut.u_multiplier.multiplicand;
+    last_multiplier = dut.u_multiplier.multiplier;
+  end
+
   // One cycle of the issue rule: a granted second pass, else the oldest waiting field, else
   // the arriving field, which otherwise waits.
   task automatic model_cycle(int edge_index);
@@ -658,6 +679,8 @@ module npe_scaler_tb;
     $display("granted predicted fields by wait: 0: %0d, 1: %0d, 2: %0d, 3 or more: %0d", predicted_grants[0],
              predicted_grants[1], predicted_grants[2], predicted_grants[3]);
     $display("outputs %0d, largest latency %0d edges after arrival", outputs, max_latency);
+    expect_that(isolation_checks > 1000, $sformatf("only %0d cycles checked for operand isolation", isolation_checks));
+    $display("operand isolation checked on %0d cycles", isolation_checks);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "scaler unit test failed");
     $finish;

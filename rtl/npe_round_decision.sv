@@ -23,6 +23,7 @@ module npe_round_decision
   input  logic wait_ok,
   input  logic predicted,
   input  logic [54:0] first_high_top,
+  input  logic [54:0] first_high_increment,
   input  logic [63:0] first_low,
   output logic grant,
   output rounding_field_t rounding_field,
@@ -51,28 +52,19 @@ module npe_round_decision
   // correction of a second product
   logic [63:0] second_high;
   logic [64:0] low_sum;
-  logic [54:0] high_top_increment;
   logic [63:0] corrected_high;
   logic still_ambiguous;
 
   assign second_high = product[127:64];
 
-  // Both carry trees are written out, so that synthesis keeps the increment off the low word's carry. Left as
-  // adders, the mux below was folded into one ripple add of that carry into the high word (about 600 ps at SS).
+  // The incremented high part comes with the field, so the low word's carry only selects it.
   npe_prefix_adder #(.WIDTH(65)) u_low_adder (
     .addend({1'b0, first_low}),
     .augend({1'b0, second_high}),
     .sum(low_sum)
   );
 
-  npe_prefix_incrementer #(.WIDTH(55)) u_high_incrementer (
-    .value(first_high_top),
-    .increment(1'b1),
-    .sum(high_top_increment),
-    .carry_out()
-  );
-
-  assign corrected_high = low_sum[64] ? {high_top_increment, 9'h000} : {first_high_top, 9'h1FF};
+  assign corrected_high = low_sum[64] ? {first_high_increment, 9'h000} : {first_high_top, 9'h1FF};
 
   // The corrected words are all ones in the checked bits exactly when the low word and
   // the second high word are complements (no carry), so the check skips the adder.

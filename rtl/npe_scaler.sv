@@ -21,10 +21,11 @@ module npe_scaler
 
   // record layouts
   // The sideband payload holds the low table half and three flags on a first pass, and the
-  // first product (its high word above the nine ones, and its low word) on a second pass.
+  // first product (its high word above the nine ones, that part plus one, and its low word) on
+  // a second pass.
   localparam int META_BITS = 3 + 1 + TAG_BITS + 11 + 6 + 1;
   localparam int OPERAND_BITS = 3 * 64;
-  localparam int PAYLOAD_BITS = 55 + 64;
+  localparam int PAYLOAD_BITS = 55 + 55 + 64;
   localparam int SIDEBAND_BITS = 1 + 3 + 1 + TAG_BITS + 11 + 6 + 64 + PAYLOAD_BITS;
   localparam int SPARE_BITS = PAYLOAD_BITS - 64 - 3;
 
@@ -227,6 +228,18 @@ module npe_scaler
   end
 
   // A second pass keeps the first product's high word above its nine ones, and its low word.
+  // The increment of that high part is formed here, a cycle ahead, because RND's correction
+  // must only select it. Formed in RND from the low word's carry, it became a ripple chain
+  // behind that carry (about 600 ps at SS).
+  logic [54:0] product_high_increment;
+
+  npe_prefix_incrementer #(.WIDTH(55)) u_high_incrementer (
+    .value(product[127:73]),
+    .increment(1'b1),
+    .sum(product_high_increment),
+    .carry_out()
+  );
+
   always_ff @(posedge issue_clock) begin
     if (grant) begin
       issue_second <= 1'b1;
@@ -235,7 +248,7 @@ module npe_scaler
       issue_tag <= product_tag;
       issue_power <= product_power;
       issue_leading_zeros <= product_leading_zeros;
-      issue_payload <= {product[127:73], product[63:0]};
+      issue_payload <= {product_high_increment, product[127:73], product[63:0]};
     end else begin
       issue_second <= 1'b0;
       issue_kind <= first_kind;
@@ -294,6 +307,7 @@ module npe_scaler
     .wait_ok(product_payload[65]),
     .predicted(product_payload[66] | pipeline_predicted[2]),
     .first_high_top(product_payload[118:64]),
+    .first_high_increment(product_payload[173:119]),
     .first_low(product_payload[63:0]),
     .grant(grant),
     .rounding_field(rounding_field),

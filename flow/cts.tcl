@@ -18,6 +18,9 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4_ASAP7
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# clock gates
+source flow/clock_gates.tcl
+
 # scan chains
 source flow/scan.tcl
 
@@ -34,12 +37,15 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
-# The clock gates are clocked with the free registers, not ahead of them by their own subtree's insertion delay.
-# Balanced the other way, the free registers were delayed by chains of up to 12 buffers and every gate's enable
-# lost 350 ps (setup TNS -65.9 ns against -12.0 ns before repair). Dummy loads are left out, because with two
-# corners loaded the tree builder picks them from the FF Liberty and finds no master for them (CTS-0118).
+# The tree is built on the two clock nets only. Its sinks are then the clock gates, each with at most 16 registers
+# of its own, and the free registers, and nothing behind a gate gets a tree. The tree builder takes the gates for
+# macros: it clusters them as it does registers, and balances its register tree to their CLK pins rather than to an
+# estimate of their insertion delay, which put the free registers 50 to 100 ps after the gated ones. Dummy loads
+# are left out, because with two corners loaded the tree builder picks them from the FF Liberty and finds no master
+# for them (CTS-0118).
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -no_insertion_delay -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -clk_nets {core_clk ring_clk} -repair_clock_nets -dont_use_dummy_load \
+  -no_insertion_delay -macro_clustering_size 12 -macro_clustering_max_diameter 40
 
 # SRAM clocks on the register tree
 # Each SRAM takes the leaf net of the ungated core_clk tree whose buffer is nearest its clock pin. Leaves behind a
@@ -84,10 +90,58 @@ foreach pin $macro_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# free registers
+# The tree is balanced to the clock gates' CLK pins, so the free registers would be clocked a gate's delay ahead of
+# the gated ones. The free registers of each leaf get a chain of buffers instead, one stage at a time, until their
+# mean arrival at SS is within 12 ps of the clock's mean register arrival. All registers are then clocked together,
+# and the port budgets, which count from that mean, hold at every register.
+set free_groups {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend free_groups [$net getName] [$inst getName]/CLK
+    }
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set stages 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  foreach clock {core_clk ring_clk} {
+    dict set means $clock [dict get [lindex [::clock_arrival::measure $clock] 2] slow]
+  }
+  set added 0
+  set index 0
+  dict for {net pins} $free_groups {
+    set sum 0.0
+    foreach pin $pins {
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise] {
+        set sum [expr {$sum + [dict get $corners slow] - [dict get $means $clock]}]
+      }
+    }
+    if {$sum / [llength $pins] < -12e-12} {
+      set driver_net [[[$block findInst [lindex [split [lindex $pins 0] /] 0]] findITerm CLK] getNet]
+      insert_buffer -net [get_nets [$driver_net getName]] -load_pins [lmap pin $pins { sta::find_pin $pin }] \
+        -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clkbuf_free_${round}_$index -net_name clknet_free_${round}_$index
+      incr added
+    }
+    incr index
+  }
+  puts "clock: round $round, $added buffers ahead of free registers"
+  incr stages $added
+  if {$added == 0} break
+}
+puts "clock: $stages buffers ahead of [llength [concat {*}[dict values $free_groups]]] free registers in\
+  [dict size $free_groups] groups"
+
 # constraints with the built tree
 # The port budgets now count from the mean register arrival. scan_en is left free, so that the shift paths along
 # the chains get hold repair too.
-set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

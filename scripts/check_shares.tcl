@@ -63,7 +63,9 @@ if {$self_test} {
     $clock_pin disconnect
     $clock_pin connect [[$gate findITerm CLK] getNet]
   }
-  read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+    read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  }
   set db [ord::get_db]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]

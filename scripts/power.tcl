@@ -11,6 +11,7 @@ if {[string match *.odb $design]} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   read_lef $platform/lef/fakeram_256x128.lef
   read_lef $platform/lef/fakeram7_64x256.lef
   read_verilog $design
@@ -20,7 +21,7 @@ if {[string match *.odb $design]} {
 # The SRAMs have only this one typical view, so their figures are estimates.
 set lib_dir $platform/lib/NLDM
 suppress_message STA 1212
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz

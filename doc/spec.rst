@@ -240,8 +240,21 @@ room for the M4 escapes of the pins.
 
 Signals use M1 to M7. M8 and M9 carry power only, and the supply pins are M9 straps. The grid has M1 and M2 rails, M5
 and M6 straps for the cells, and M7 to M9 straps for the supply, and each macro gets M5 straps that meet its M4 supply
-bars. The clock enters from the east, and the SRAM clock pins hang on the register tree rather than a separate macro
-tree.
+bars.
+
+Clock tree
+----------
+
+The clocks enter from the east. Synthesis gives each register group one clock gate, and some groups (a multiplier
+stage, an issue queue entry's operands) spread over much of the strip. Before the tree is built, every gate is cloned
+until each copy clocks at most 16 registers within a span of 20 um, and each copy is placed among its registers, which
+it drives directly. The tree is then built on the two clock nets to the gates' clock pins and the free registers, and
+each group of free registers gets as many buffers as bring its mean arrival within 12 ps of the clock's mean register
+arrival. The SRAM clock pins hang on the leaves of the register tree rather than on a separate macro tree.
+
+So every register is clocked within a few tens of picoseconds of the mean, which is where the port budgets count
+from, and a gate's enable loses only the gate's own delay (about 50 ps at SS) against its registers. The cost is
+about 1,260 gate copies and their clock pins on the tree.
 
 Power
 -----

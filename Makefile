@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 THREADS ?= 4
 
-.PHONY: synth floorplan place cts global_route route finish gds clean FORCE
+.PHONY: synth floorplan place cts global_route route eco finish gds clean FORCE
 
 # ---------------------------------------------------------------------------
 # physical flow
@@ -34,7 +34,8 @@ PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/kit.tcl flow/place.tcl constra
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/kit.tcl flow/scan.tcl flow/cts.tcl constraints/func.sdc
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/kit.tcl flow/global_route.tcl constraints/func.sdc
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
-FINISH_INPUTS = $(FLOW_BUILD)/5_route.odb flow/kit.tcl flow/finish.tcl constraints/func.sdc
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/kit.tcl flow/eco.tcl constraints/func.sdc
+FINISH_INPUTS = $(FLOW_BUILD)/5_2_eco.odb flow/kit.tcl flow/finish.tcl constraints/func.sdc
 
 # A stage reruns when the content of its inputs changes: the hash file is rewritten only then.
 define hash_inputs
@@ -49,6 +50,7 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_2_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -70,7 +72,10 @@ $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/5_1_grt.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS))
 
-$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/5_route.odb FORCE
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call hash_inputs,$(ECO_INPUTS))
+
+$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/5_2_eco.odb FORCE
 	$(call hash_inputs,$(FINISH_INPUTS))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
@@ -97,6 +102,10 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.hash
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
+
+$(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/eco.hash
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_2_eco.log
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/finish.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports

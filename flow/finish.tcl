@@ -5,7 +5,7 @@ set reports $build/reports
 file mkdir $reports
 
 # design
-read_db $build/5_route.odb
+read_db $build/5_2_eco.odb
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

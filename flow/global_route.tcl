@@ -38,9 +38,9 @@ report_tns -digits 1
 
 # repair
 # Each round of repair is legalised and its moved nets routed again before the next estimate. The slew and
-# capacitance margins and the hold margin cover the step from global-route estimates to extracted parasitics, which
-# in the first routed run left 13 pins over the 320 ps slew limit (long scan steps between clock gates and the
-# scan_en tree) and hold 8 ps short at FF.
+# capacitance margins cover the step from global-route estimates to extracted parasitics, which in the first routed
+# run left 13 pins over the 320 ps slew limit (long scan steps between clock gates and the scan_en tree). The last
+# hold misses are repaired on the routed database.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
@@ -52,7 +52,8 @@ repair_timing -setup -repair_tns 100
 # Hold repair may use the kit's delay cells, which the platform bars with the other small cells. Plain buffers
 # stalled at -66 ps on paths that needed 180 ps between a free register and a gated one.
 unset_dont_use [get_lib_cells */HB*_ASAP7*]
-repair_timing -hold -hold_margin 20
+# A 20 ps margin put 6,933 endpoints in reach and the repair made no progress in 25 minutes. At 10 ps there were 320.
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt

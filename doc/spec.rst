@@ -216,18 +216,20 @@ be at least one bank (84 um) tall.
      - Die (um)
      - Core (um)
      - Utilization
-   * - 52% of the placed area (15,191 um2, place 3) at 5:1
-     - 391 x 78
-     - 382 x 76
+   * - 52% of the placed area at 5:1 (15,305 um2 of cells and macros, place 5)
+     - 396.7 x 79.3 (31,470 um2)
+     - 392.4 x 75.0 (29,433 um2)
      - 52%
    * - as built, set by the upright banks
-     - 442.80 x 88.56
+     - 442.80 x 88.56 (39,214 um2)
      - 438.48 x 84.24 (36,938 um2)
-     - 41% after placement
+     - 41.4% after placement
 
-The outline is the second row, fixed at RTL freeze. The core is 2.16 um inside the die and its height is a whole number
-of 2.16 um row groups, which puts a macro that is flush with the top edge on the M4 tracks. The utilization misses the
-specification's 52% because of the bank height, and the miss is listed in ``signoff/pending``.
+The RTL is frozen at commit 4931c7c, and the outline with it: the second row. The first row's core is 75 um tall, less
+than an upright bank, so the banks set the height and the 5:1 strip sets the width. The core is 2.16 um inside the die
+and its height is a whole number of 2.16 um row groups, which puts a macro that is flush with the top edge on the M4
+tracks. The utilization misses the specification's 52% because of the bank height, and the miss is listed in
+``signoff/pending``.
 
 The text enters on the north edge over x from 10 to 190 um, and the wide front end sits under those pins. The data
 narrows as it moves east through the reducer and the scaler, to RND, PACK and the output queue, whose results leave

@@ -75,7 +75,7 @@ global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestio
 
 # fill and detailed route
 set fill_cells {}
-foreach flavour {L R} {
+foreach flavour {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }

@@ -11,7 +11,7 @@ read_db $build/5_1_grt.odb
 # Fill and decap cells go in before the router, which then sees their M1 shapes. Decap cells added after
 # routing can break spacing to the wires beside them.
 set fill_cells {}
-foreach flavour {L R} {
+foreach flavour {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }

@@ -62,7 +62,7 @@ Placement
 The macro is a strip of 442.80 by 88.56 um. Text arrives on the north edge (x from 10 to 190 um) and results leave on
 the south edge (x from 305 to 360 um), so the splitter sits to the north and the writer to the south. The clock,
 reset, ring and scan pins are on the east edge below the exception queue macro, so the ring runs down the east side of
-a column of slices. Signal pins are on M4 to M7, and nothing but the slice's own grid uses M8 and M9 inside it.
+a column of slices. Signal pins are on M4, M5 and M6, and nothing but the slice's own grid uses M8 and M9 inside it.
 
 Power
 -----
@@ -101,4 +101,6 @@ Scan
 
 Eight chains, 0 to 6 on ``core_clk`` and 7 on ``ring_clk``, run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
 have only an inverted output, so a pattern is inverted once per flop along a chain. ``scan_en`` holds every clock gate
-open. Shift runs at 100 MHz with both resets held inactive.
+open. Shift runs at 100 MHz with both resets held inactive. Each chain ends on a flop with a synchronous reset, so
+every ``scan_out`` is known once the resets have been applied, and ``build/flow/scan_chains.txt`` lists each chain's
+flops in shift order.

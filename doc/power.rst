@@ -11,7 +11,7 @@ Measurement
 Activity comes from the netlist running the testbench's own runs. ``scripts/power_ratios.sh`` writes the netlist from
 the database, builds cell models from the TT Liberty and simulates with Verilator under ``scripts/power_dump_top.sv``,
 which starts the dump at the window each run prints, because the testbench writes no files. The dump is cut at the
-window's end. OpenSTA then reads the netlist, the LVT and RVT TT Liberty, ``constraints/func.sdc`` and the dump. A
+window's end. OpenSTA then reads the netlist, the LVT, RVT and SLVT TT Liberty, ``constraints/func.sdc`` and the dump. A
 routed database brings its SPEF and a placed one gets placement estimates.
 
 .. list-table::
@@ -39,7 +39,9 @@ the full-load activity in place of the idle run's, and the idle ratio must fail.
 gated when that path ends on a clock gate's output. Its self-test clocks every gated flop from the free clock and swaps
 every cell to SLVT, and both checks must fail.
 
-Run ``make power`` and ``make shares``. The figures of the placed database are in ``runs/power.rst``. The 25%-load
-ratio (39.28%) is within a point of its limit. Per field, the 25%-load run spends about a third more energy than the
-full-load run (33.8 against 25.4 pJ), which has not been traced yet. A likely cause is that operand isolation returns
-the multiplier inputs to zero between sparse fields, so each field toggles the whole array from zero.
+Run ``make power`` and ``make shares``. The figures are in ``runs/power.rst``.
+
+On the first placed database the 25%-load ratio was 39.28%, within a point of its limit, and per field the 25%-load
+run spent about a third more energy than the full-load run (33.8 against 25.4 pJ). Operand isolation then forced the
+multiplier's inputs to zero between fields, so every field of a sparse stream switched the array from zero and back.
+The operands are now held in their issue registers instead, and the next placed database measured 34.59%.

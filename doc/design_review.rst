@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the
 plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan
-added the cases N1 to N4. Each row gives the failing case, its severity, the fix now in the specification, and the
+added the cases N1 to N4. The changes made after the first routed run (operand isolation by the held operand
+registers, the high part's increment carried with a second pass, the beat gate open on every transfer, and the cloned
+clock gates with the chain ends) were reviewed the same way and gave the cases C1 to C4. Each row gives the failing case, its severity, the fix now in the specification, and the
 test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -94,3 +96,28 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
      - Every command is answered, only one command may be outstanding on the ring, and responses start with 0xFF,
        which every slice forwards unchanged.
      - bench ``ring``; unit test ``tests/unit/run_ring.sh``
+   * - C1
+     - A field of 25 to 32 characters, such as "0.000000000000000000000000125", gets status 3 and data 0 from the RTL,
+       whose slot is 24 characters, while the interface document still gave the slot as 32 and so promised its value.
+     - medium
+     - The interface document gives 24 characters, as the package and the integration notes do.
+     - bench ``corner`` (fields over the slot width)
+   * - C2
+     - "1.5" followed by the malformed "abc": the specification said the operands of a field without a multiply are held
+       at zero, but they keep the values of 1.5's second pass. No result differs, because PACK ignores the product.
+     - low
+     - The specification describes the operands as left at the last scaled field's values.
+     - scaler unit test (the operands change only at an edge that issues to the multiplier)
+   * - C3
+     - A splitter that holds ``in_tvalid`` high with no kept byte between fields now clocks the 290 beat flops on every
+       such beat, which the idle power run, with ``in_tvalid`` low, does not measure.
+     - low
+     - No RTL change, since the OR over ``in_tkeep`` missed the gate's input budget by 180 ps. The integration notes
+       ask for ``in_tvalid`` low while idle.
+     - bench ``workload`` and ``burst`` (empty filler beats inside and between fields)
+   * - C4
+     - The interface document said ``in_tready`` comes straight from a flop, but the flop's output is gated low by the
+       core reset.
+     - low
+     - The interface document says so.
+     - bench ``resets`` (``in_tready`` low during each core reset)

@@ -88,6 +88,14 @@ response, and then sets the enable bit (command 0x05). Only one ring command may
 The entries are the 128 leading bits of 5 to the power q for q from -342 to 308, truncated for q of 0 and above and
 rounded up for q below 0. ``model/make_cases.py`` writes them as ``tests/cases/power_table.memh``.
 
+Idle input
+----------
+
+The input stage loads its beat registers on every transfer, an empty beat included (no kept byte, neither first nor
+last bit), because the OR over ``in_tkeep`` did not fit into the input budget of the gate's enable. Such beats are
+ignored, but each one clocks about 290 flops. An idle splitter should therefore hold ``in_tvalid`` low rather than
+send empty beats. The idle power figure is measured with ``in_tvalid`` low.
+
 Results and the writer
 ----------------------
 

@@ -46,7 +46,7 @@ Ports
      - in, out
      - 1 each
      - core_clk
-     - handshake; ``in_tready`` comes straight from a flop
+     - handshake; ``in_tready`` is a flop gated low by the core reset
    * - ``out_tdata``
      - out
      - 64
@@ -134,7 +134,7 @@ Each field gets one result, decided in this order:
    * - Case
      - Status
      - Data
-   * - more than ``SLOT_CHARS`` characters (32 in this build), or its first beat was not seen
+   * - more than ``SLOT_CHARS`` characters (24 in this build), or its first beat was not seen
      - 3
      - 0
    * - malformed

@@ -81,8 +81,8 @@ Edge n is counted from the clock edge that accepts a field's last beat (n = 0).
 
 A field that needs no second pass leaves at edge 12. One that does takes the multiplier again at edge 10, its second
 product reaches RND at edge 13, and it leaves at edge 16. Fields that need no multiply (zero, infinity, malformed,
-escalated at EXT, unfinished) still take a multiplier slot with the operands held at zero, so that every field has the
-same latency and the issue logic sees one kind of traffic.
+escalated at EXT, unfinished) still take a multiplier slot, with the operands left at the last scaled field's values
+and the product ignored, so that every field has the same latency and the issue logic sees one kind of traffic.
 
 The one-cycle loop is RND's decision. From the registered first product it checks the nine bits and whether the entry's
 low half is zero, applies the grant rule and selects what the issue register takes next: the second pass, the oldest

@@ -34,3 +34,30 @@ power that scales little with load, so the ratio must be measured again on the r
 Each script was seen to fail on a bad input: the power self-test feeds the full-load activity as idle (100%, fails
 the 15% limit), and the shares self-test moves every gated flop onto the free clock and every cell to SLVT (0% gated,
 100% SLVT, both fail).
+
+Place 5
+-------
+
+Operand isolation forced the multiplier's inputs to zero between fields, so every field of a sparse stream switched
+the array twice, and the 25%-load run spent a third more energy per field than the full-load run. Commit 06d76ff
+leaves the operands in their issue registers instead. ``make power POWER_DESIGN=build/flow/3_place.odb`` on place 5
+(RTL freeze, commit 4931c7c, placement wires, no clock tree) then gave::
+
+   PASS idle_power_ratio: standard cells 0.3025 mW against 18.3447 mW at full load, 1.65% (at most 15%)
+   PASS load25_power_ratio: standard cells 6.3455 mW against 18.3447 mW at full load, 34.59% (at most 40%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - idle
+     - 25% load
+     - full load (mW)
+   * - place 4 (a2d6720), operands forced to zero
+     - 1.18%
+     - 39.28%
+     - 18.13
+   * - place 5 (4931c7c), operands held
+     - 1.65%
+     - 34.59%
+     - 18.34

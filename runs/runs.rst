@@ -98,3 +98,33 @@ changed the design are beside this file.
      - 0 (router), no judged marker (sign-off)
      - 15,859
      - ``first_route.rst``, ``first_signoff.rst``
+   * - place 5
+     - 4931c7c (RTL freeze)
+     - placement, SLVT allowed in repair
+     - -5.8
+     - -36
+     - 
+     - 
+     - 
+     - 15,305
+     - ``clock_tree.rst``
+   * - clock tree 2
+     - 4931c7c
+     - cloned gates, balanced free registers, repair
+     - -0.8
+     - -1
+     - +4.5
+     - 
+     - 
+     - 15,966
+     - ``clock_tree.rst``
+   * - global route 2
+     - 4931c7c
+     - global route and repair, hold margin 10 ps
+     - -8.0
+     - -40
+     - +5.9
+     - 0
+     - 
+     - 16,025
+     - ``second_route.rst``

@@ -128,3 +128,13 @@ changed the design are beside this file.
      - 
      - 16,025
      - ``second_route.rst``
+   * - route 2
+     - 4931c7c
+     - detailed route, ECO, GDS, sign-off in both modes
+     - +0.4 (after ECO; -21.5 routed)
+     - 0
+     - -3.4
+     - 0
+     - 0 (router)
+     - 16,025
+     - ``second_route.rst``, ``second_signoff.rst``

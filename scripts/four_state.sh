@@ -36,7 +36,7 @@ if [ ! -s "$cells" ]; then
 fi
 
 # simulator
-sources=("$cells" tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/*.sv "$netlist" tb/netlist/four_state_tb.sv)
+sources=("$cells" tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/ICGx5_ASAP7_75t_R.sv tb/macros/*.sv "$netlist" tb/netlist/four_state_tb.sv)
 program=$build/four_state.vvp
 cat "${sources[@]}" | sha256sum > "$build/four_state.hash.new"
 if ! cmp -s "$build/four_state.hash.new" "$build/four_state.hash" || [ ! -s "$program" ]; then

@@ -84,7 +84,7 @@ TMPDIR=/tmp yosys -q -p "$(printf 'read_liberty -ignore_miss_func -ignore_buses 
 # simulator
 # The cell pins are traced, since read_vcd takes each pin's activity from the port of its cell instance and
 # ignores nets.
-sources=("$build/cells.v" tb/cells/ICGx1_ASAP7_75t_R.sv "$netlist" tb/macros/*.sv rtl/npe_pkg.sv
+sources=("$build/cells.v" tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/ICGx5_ASAP7_75t_R.sv "$netlist" tb/macros/*.sv rtl/npe_pkg.sv
   tb/npe_tb_pkg.sv tb/npe_slice_tb.sv scripts/power_dump_top.sv)
 cat "${sources[@]}" | sha256sum > "$build/sim.hash.new"
 if ! cmp -s "$build/sim.hash.new" "$build/sim.hash" || [ ! -x "$build/obj/simulation" ]; then

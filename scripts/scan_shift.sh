@@ -39,7 +39,7 @@ if [ ! -s "$cells" ]; then
 fi
 
 # simulator
-sources=("$cells" tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/*.sv "$netlist" tb/netlist/scan_shift_tb.sv)
+sources=("$cells" tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/ICGx5_ASAP7_75t_R.sv tb/macros/*.sv "$netlist" tb/netlist/scan_shift_tb.sv)
 object=$build/scan_shift_obj
 cat "${sources[@]}" | sha256sum > "$build/scan_shift.hash.new"
 if ! cmp -s "$build/scan_shift.hash.new" "$build/scan_shift.hash" || [ ! -x "$object/scan_shift_tb" ]; then

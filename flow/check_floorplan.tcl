@@ -113,11 +113,13 @@ verdict floorplan_outline [format "die %.2f x %.2f um (aspect %.3f), core %.2f x
   $aspect [um [$core dx]] [um [$core dy]]] $problems
 
 # utilization
-# Every placed cell counts, taps and port buffers too, and the target is the specification's starting 52%.
+# Every placed cell counts, taps and port buffers too, but not the fill and decap cells of a routed database. The
+# target is the specification's starting 52%.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

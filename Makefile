@@ -31,10 +31,10 @@ OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offs
 SYNTH_INPUTS = flow/config.mk constraints/func.sdc $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/kit.tcl flow/floorplan.tcl constraints/func.sdc
 PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/kit.tcl flow/place.tcl constraints/func.sdc
-CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/kit.tcl flow/scan.tcl flow/cts.tcl constraints/func.sdc
+CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/kit.tcl flow/clock_gates.tcl flow/scan.tcl flow/cts.tcl constraints/func.sdc
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/kit.tcl flow/global_route.tcl constraints/func.sdc
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
-ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/kit.tcl flow/eco.tcl constraints/func.sdc
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/kit.tcl flow/eco.tcl flow/eco_apply.tcl constraints/func.sdc
 FINISH_INPUTS = $(FLOW_BUILD)/5_2_eco.odb flow/kit.tcl flow/finish.tcl constraints/func.sdc
 
 # A stage reruns when the content of its inputs changes: the hash file is rewritten only then.
@@ -106,6 +106,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
 $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/eco.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_2_eco.log
+	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee -a $(FLOW_BUILD)/logs/5_2_eco.log
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/finish.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports

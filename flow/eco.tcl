@@ -51,4 +51,12 @@ for {set round 0} {$round < 8 && [sta::worst_slack -max] < 0} {incr round} {
 puts "eco: $swaps cells swapped to SLVT"
 puts [format "eco: after, setup %.1f ps (TNS %.1f) at SS, hold %.1f ps at FF" [sta::worst_slack -max] \
   [sta::total_negative_slack -max] [sta::worst_slack -min]]
-write_db $build/5_2_eco.odb
+
+# The extraction drops the router's patches from this session's database, and a GDS streamed from it missed 8 M2
+# shapes. The swaps therefore go into the routed database as the router wrote it, read again on its own.
+set swap_file [open $build/5_2_eco_swaps.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match *_SL $name]} { puts $swap_file [list [$inst getName] $name] }
+}
+close $swap_file

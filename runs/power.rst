@@ -61,3 +61,17 @@ leaves the operands in their issue registers instead. ``make power POWER_DESIGN=
      - 1.65%
      - 34.59%
      - 18.34
+   * - route 2 (c3f96b3), routed, with its SPEF
+     - 14.34%
+     - **41.45%**
+     - 26.53
+
+On the routed database ``make power`` gave::
+
+   PASS idle_power_ratio: standard cells 3.8035 mW against 26.5256 mW at full load, 14.34% (at most 15%)
+   FAIL load25_power_ratio: standard cells 10.9940 mW against 26.5256 mW at full load, 41.45% (at most 40%)
+
+The clock tree and the 1,388 cloned clock gates, which the placed database did not have, draw about 3.8 mW whatever
+the load, so both ratios rose by about 7 points. ``make shares`` on the same database counted 9,234 of 9,386 flops
+behind clock gates (98.38%) and 1,517 of 69,814 cells SLVT (2.17%). The 25%-load miss is listed in
+``signoff/pending``.

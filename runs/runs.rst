@@ -130,11 +130,11 @@ changed the design are beside this file.
      - ``second_route.rst``
    * - route 2
      - 4931c7c
-     - detailed route, ECO, GDS, sign-off in both modes
+     - detailed route, ECO, GDS, sign-off in both modes (flow c3f96b3)
      - +0.4 (after ECO; -21.5 routed)
      - 0
-     - -3.4
+     - -7.3 (sign-off); -3.4 (flow)
      - 0
-     - 0 (router)
+     - 0 (router), sign-off DRC and LVS pass
      - 16,025
      - ``second_route.rst``, ``second_signoff.rst``

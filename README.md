@@ -7,84 +7,108 @@ The fast path is the Eisel-Lemire method with a 651-entry power table in three S
 an exception queue that software drains over an 8-bit register ring. The slice is one flat ASAP7 macro at 0.85 GHz;
 the chip carries eight.
 
-![Placed slice, 442.80 x 88.56 um: front end under the north input pins, the three upright table banks, the scaler and
+![Routed slice, 442.80 x 88.56 um: front end under the north input pins, the three upright table banks, the scaler and
 multiplier, and the exception queue macro in the north-east corner](runs/layout.png)
 
-The picture is the placement of run place 4 (commit a2d6720). The slice is **not signed off**: the flow has not yet
-produced a routed database, and the open items are listed below and in `signoff/pending`.
+The picture is the routed database of route 2 (RTL freeze, commit 4931c7c). The slice is **not signed off**: the
+last full run of the `signoff` command on it ended in SIGNOFF FAIL with 27 checks passed and one failed (hold, 7.3 ps
+on one scan input path), and the project's power script misses the 25%-load ratio (41.45% against 40%). Both stand in
+`signoff/pending` with their causes.
+
+The RTL is frozen at commit 4931c7c, with the outline: die 442.80 x 88.56 um (39,214 um2), set by the upright table
+banks. At the specification's 52% the placed area (15,305 um2) would give a 396.7 x 79.3 um die, whose core is lower
+than a bank.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Sign-off figures are from the machine's `signoff` command;
-the others from the project's own scripts.
+Figures come from the runs named, on the commit given. Route 2 is the flow of commit c3f96b3 on the RTL of commit
+4931c7c. Sign-off figures are from the machine's `signoff` command; the others from the project's own scripts.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| bench, every run on the RTL | pass | 11 of 11 pass, 8.7 s | `runs/signoff_front.rst` (26dcc8b) |
-| sustained throughput | one field per cycle, one more per ambiguous field | 1600 fields, 311 ambiguous, 1909 cycles (excess -2) | same |
+| sign-off command, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, slack failed (hold) | `runs/second_signoff.rst`, route 2 (4931c7c) |
+| bench on RTL and netlist, goals | pass | 15 of 15 items, gate-level 22 of 22; 1600 fields, 311 ambiguous, 1909 cycles (excess -2) | same |
 | latency after the last beat | at most 20 cycles | 20 | same |
-| coverage of lines and branches | 90% | 99.45% and 98.65% | same |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `runs/signoff_front.rst` (86ee43e) |
-| constraints, early sign-off | pass | lock, taps, constrained, exceptions, sdc pass | `signoff --early` on place 4 (880ac66) |
-| setup at SS, placed, ideal clocks | 0 ps (aim -59 ps at placement) | WNS -4.6 ps, TNS -58 ps | place 4 (a2d6720) |
-| setup and hold after the clock tree | 0 ps | -58.4 ps setup, -7.3 ps hold | route 1 (a2d6720) |
-| setup and hold at global route, after repair | 0 ps | -64.9 ps setup, +1.0 ps hold, no overflow | route 1 (a2d6720) |
-| cells | about 50,000 | 60,083 after synthesis (`SLOT_CHARS` = 24) | `runs/slot_chars.rst` (eb5f03c) |
-| starting utilization | 52% | 41% (upright banks set the strip height) | place 4 |
-| outline | 5:1 | 442.80 x 88.56 um die | place 4 |
-| routing, DRC, LVS, antennas | clean | not reached | |
-| setup and hold at SS and FF, extracted | 0 ps | not reached | |
-| static IR drop | at most 2% per rail | not reached | |
-| SLVT share | at most 25% of cells | 0 of 64,021 cells | `runs/power.rst`, place 4 (a2d6720) |
-| flops behind clock gates | at least 92% | 98.34% (9,014 of 9,166) | `runs/power.rst`, place 4 (a2d6720) |
-| idle and 25%-load power, standard cells at TT | at most 15% and 40% of full load | 1.18% and 39.28%, placement wires, no clock tree yet | `runs/power.rst`, place 4 (a2d6720) |
+| coverage of lines and branches | 90% | 99.46% and 98.66% | CI on 33bace6 |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI on 33bace6; route 2 |
+| equivalence, RTL against netlist, crossings | pass | pass | route 2 |
+| setup at SS, extracted, 5% OCV | 0 ps | +0.4 ps (func); +904 ps (shift) | route 2 |
+| hold at FF and TT, extracted | 0 ps | -7.3 ps at FF, -3.1 ps at TT, 3 endpoints on `scan_in[2]` | route 2 |
+| port budgets, skew at port registers | within 5% of the period (58.8 ps) | 25.2 ps | route 2 |
+| clock pin slew at TT | at most 60 ps | 37.8 ps | route 2 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | route 2 |
+| routing, DRC, LVS | clean | pass (DRC on the deck's sampled windows, LVS by tracing metal to the cells' pins) | route 2 |
+| static IR drop | at most 2% per rail | 0.66% (4.6 mV) | route 2 |
+| SLVT share | at most 25% of cells | 2.17% (1,517 of 69,814) | `make shares`, route 2 |
+| flops behind clock gates | at least 92% | 98.38% (9,234 of 9,386) | `make shares`, route 2 |
+| idle power, standard cells at TT | at most 15% of full load | 14.34% (3.80 of 26.53 mW) | `make power`, route 2 |
+| 25%-load power, standard cells at TT | at most 40% of full load | **41.45%** (10.99 of 26.53 mW) | `make power`, route 2 |
+| scan shift through every chain | pass | 8 chains, 9,386 flops | `make scan-shift`, route 2 |
+| no unknown control output after reset | pass | pass (849 core and 92 ring cycles) | `make four-state`, route 2 |
+| cells | about 50,000 | 64,850 after synthesis, 69,814 placed and routed | route 2 |
+| starting utilization | 52% | 41.4% placed, 43.4% final (the upright banks set the strip height) | `make floorplan-final`, route 2 |
+| outline | 5:1 strip | 442.80 x 88.56 um die (5.000:1) | route 2 |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 1,031 s | 33bace6 |
+
+SRAM power (about 9.7 mW in every run) is an estimate from the macros' typical-only views and is left out of the
+ratios.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the
-reference model with its table and vectors, the full RTL at `SLOT_CHARS` = 24, the self-checking testbench, unit
-benches for every unit, the function checks of the sign-off command (lock, design, bench, coverage, mutants), the
-constraints for both modes with the early sign-off passing, and the flow through placement with WNS within the aim.
+Closed: the specification and interface (`doc/`), the review table with the cases of the plan and of the changes
+after the first route, the reference model and vectors, the frozen RTL, the testbench and unit benches, the
+constraints of both modes, the flow from synthesis through the ECO stage to the GDS, the hand-off views (`make
+handoff`), the netlist simulations, the power and share scripts, `make signoff`, and CI with coverage. In the last full
+sign-off run every check but slack passed: routing, DRC, LVS, IR drop, clocks and port skew, electrical, crossings,
+equivalence, the bench on RTL and netlist, coverage and mutants.
 
 Open:
 
-- Routing. The first pass reached global routing with no overflow (after giving M6 its full capacity, since the
-  upright banks block M1 to M4 across the whole strip) and -64.9 ps of setup slack after repair, and detailed routing
-  had started when the session ended (`runs/first_route.rst`). The clock tree left 381 ps of insertion spread on
-  `core_clk` between gated and free branches, which cost 3,265 hold buffers; that is the next fix. GDS, DRC, LVS,
-  extraction, power, IR drop and the full sign-off run follow routing and have not run.
-- Utilization is 41% against the starting 52%, because turned banks have no pin access (`runs/r5_pin_access.rst`).
-- The cell count is about 20% over the estimate at the smallest slot width (`runs/slot_chars.rst`).
-- The power ratios and shares were measured on the placed database only; the 25%-load ratio (39.28%) is close to its
-  limit and must be measured again with the clock tree. The scan shift simulation through every chain, the four-state
-  reset simulation and the hand-off views (LEF, Liberty, SPEF) are not built yet.
-- RTL freeze is not declared.
+- Hold. Three endpoints on the path from `scan_in[2]` to the first flop of chain 2 miss hold by up to 7.3 ps at FF.
+  The ECO stage makes only footprint-equal threshold-voltage swaps, because re-placing cells and routing their nets
+  on the routed database went wrong (`runs/second_route.rst`), so the delay cell this path needs is not in yet.
+- 25%-load power (41.45%). The clock tree and the 1,388 cloned gates cost about 3.8 mW at any load, which also puts
+  idle at 14.34% of full load. Fewer, larger gate groups or a gate higher in the tree for an idle slice are the
+  candidates, the latter an RTL change after freeze.
+- Utilization is 41.4% against the starting 52%, because turned banks have no pin access (`runs/r5_pin_access.rst`).
+- The cell count is about 30% over the estimate.
+- `make signoff` was not run end to end from a clean checkout in this session. Its stages ran one by one on the
+  working tree (the sign-off command, scan shift, four state, floorplan, shares, power, hand-off), and `make gds`
+  found the routed database up to date with the committed scripts.
 
 ## Building and testing
 
 Tools: the installed OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-Verilator, Python 3, and the machine's `signoff` command, which is the project's sign-off and is required.
+Verilator, Icarus Verilog, KLayout, Python 3, and the machine's `signoff` command, which is the project's sign-off and
+is required.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, unit benches, sign-off lock, design, bench and mutants, the flow to global placement, `signoff --early` and the floorplan and scan check, side by side; prints `N passed, N failed` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages into `build/flow`, each rerun when the content of its inputs changes |
+| `make ci` | the test command: model checks, unit benches, sign-off lock, design, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan and scan check, side by side; prints `N passed, N failed` |
+| `make signoff` | rebuilds the flow to the GDS where inputs changed (from a clean checkout, everything), then runs the `signoff` command and the project's own checks below, each even when an earlier one failed |
+| `make synth` ... `make route`, `make eco`, `make finish`, `make gds` | the flow stages into `build/flow`, each rerun when the content of its inputs changes |
+| `make scan-shift`, `make four-state` | the scan shift simulation through every chain and the four-state reset simulation of the final netlist |
+| `make floorplan-final` | the floorplan and scan targets (utilization, outline, keep-outs, pins, macros, chains, layers) on the final database |
 | `make power`, `make shares` | the power ratios from the testbench's activity, and the gated-flop and SLVT shares |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner, SDC, a manifest |
 | `tb/run_bench.sh` | the slice testbench on the RTL |
 | `python3 model/check_model.py`, `python3 model/make_cases.py` | the reference model's checks, and the table and vectors |
 
-`build/` is scratch and is never committed.
+Each of the project's own checks runs a self-test that damages its input and must see it fail. `build/` is scratch and
+is never committed.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, `npe_pkg.sv` first |
-| `tb/` | the slice testbench, the project's SRAM models and a clock-gate model for local simulation |
+| `tb/` | the slice testbench, the netlist simulations, the project's SRAM models and a clock-gate model for local simulation |
 | `tests/` | generated vectors (`cases/`) and the unit benches (`unit/`) |
 | `model/` | the reference model, vector generator and the cycle model of the issue rule |
 | `constraints/` | SDC by mode |
-| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to finish, and the floorplan check |
+| `flow/` | ORFS synthesis settings, the Tcl stages from floorplan to ECO and finish, the hand-off views and the floorplan check |
+| `scripts/` | the power, share, scan-shift and four-state scripts |
+| `mk/` | make fragments for the checks, CI, sign-off, power, hand-off and netlist simulations |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, review table, integration notes |
-| `runs/` | the run table and records, with the layout picture |
+| `doc/` | specification, interface, review table, integration notes, power |
+| `runs/` | the run table and records, with the layout picture and report excerpts |

@@ -48,7 +48,7 @@ Figures come from the runs named, on the commit given. Route 2 is the flow of co
 | cells | about 50,000 | 64,850 after synthesis, 69,814 placed and routed | route 2 |
 | starting utilization | 52% | 41.4% placed, 43.4% final (the upright banks set the strip height) | `make floorplan-final`, route 2 |
 | outline | 5:1 strip | 442.80 x 88.56 um die (5.000:1) | route 2 |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 1,031 s | 33bace6 |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 690 s | 075163b |
 
 SRAM power (about 9.7 mW in every run) is an estimate from the macros' typical-only views and is left out of the
 ratios.

@@ -27,7 +27,8 @@ puts [format "eco: before, setup %.1f ps (TNS %.1f) at SS, hold %.1f ps at FF" [
 # Only swaps to the SLVT twin are made, on the cells of each failing setup path. The kit's LVT, RVT and SLVT twins
 # share footprint and pins, so every wire stays and the router need not run again. A first version repaired freely,
 # placed the changed cells again and routed their nets, and the detailed router then reported two million
-# violations across the design. The resizer's own swap move (repair_timing -sequence vt_swap) crashed here.
+# violations across the design. The resizer's own swap move (repair_timing -sequence vt_swap) crashed here. Hold
+# misses get delay cells in flow/eco_apply.tcl, which places and routes only those.
 set db [ord::get_db]
 set swaps 0
 for {set round 0} {$round < 8 && [sta::worst_slack -max] < 0} {incr round} {

@@ -1,10 +1,15 @@
-# Threshold-voltage swaps of the ECO, applied to the routed database as the router wrote it
+# ECO of npe_slice on the routed database as the router wrote it: the threshold-voltage swaps that flow/eco.tcl
+# chose, then one delay cell at each endpoint that misses the hold margin at FF
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set reports $build/reports
+file mkdir $reports
 
 read_db $build/5_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# threshold-voltage swaps
 set applied 0
 set file [open $build/5_2_eco_swaps.txt]
 foreach line [split [read $file] "\n"] {
@@ -19,4 +24,146 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 puts "eco: $applied swaps applied to the routed database"
+
+# timing with the routed wires
+# The parasitics are the ones flow/eco.tcl extracted from the same wires. An extraction in this session would drop
+# the router's patches from the database that is written here. Nets that the ECO makes have no parasitics until
+# the final extraction, which judges the result.
+source flow/kit.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+read_spef -corner slow $build/5_2_eco.spef
+read_spef -corner fast $build/5_2_eco.spef
+puts [format "eco: after the swaps, setup %.1f ps at SS, hold %.1f ps at FF" [sta::worst_slack -max] \
+  [sta::worst_slack -min]]
+
+# hold
+# Sign-off read the port paths into the scan chains 4 ps worse than this session did on the same wires (route 2),
+# so every endpoint below 5 ps at FF gets a delay cell, sized to bring it to 12 ps while setup at SS keeps 20 ps.
+# The cell goes next to the endpoint, and only it is placed: every other cell is locked.
+set hold_margin 5.0
+set hold_target 12.0
+set setup_keep 20.0
+set ladder {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc endpoint_slack {pin kind corner} {
+  set ends [find_timing_paths -path_delay $kind -corner $corner -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} { return 1e30 }
+  return [get_property [lindex $ends 0] slack]
+}
+
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin] {
+  lappend endpoints [get_property $path_end endpoint]
+}
+puts "eco: [llength $endpoints] endpoints below $hold_margin ps of hold at FF"
+
+set inserted {}
+set index 0
+foreach pin $endpoints {
+  set endpoint [get_full_name $pin]
+  set hold_before [endpoint_slack $pin min fast]
+  set setup_before [endpoint_slack $pin max slow]
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set name eco_hold_$index
+  incr index
+  insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $pin -location \
+    [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name $name \
+    -net_name ${name}_net
+  # insert_buffer may add a number to the names it is given, so the new cell is found as the endpoint's driver.
+  set inst NULL
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+  }
+  if {$inst eq "NULL" || ![string match ${name}* [$inst getName]]} { error "eco: no delay cell drives $endpoint" }
+  set previous ""
+  foreach cell $ladder {
+    if {[[$inst getMaster] getName] ne $cell} { $inst swapMaster [$db findMaster $cell] }
+    set setup [endpoint_slack $pin max slow]
+    if {$setup < $setup_keep && $previous ne ""} {
+      $inst swapMaster [$db findMaster $previous]
+      break
+    }
+    if {[endpoint_slack $pin min fast] >= $hold_target} break
+    set previous $cell
+  }
+  set hold [endpoint_slack $pin min fast]
+  set setup [endpoint_slack $pin max slow]
+  puts [format "eco: %s at %s, hold %.1f to %.1f ps at FF, setup %.1f to %.1f ps at SS" \
+    [[$inst getMaster] getName] $endpoint $hold_before $hold $setup_before $setup]
+  lappend inserted $inst
+}
+
+if {[llength $inserted]} {
+  # Fill and decap cells come out only in a window around each new cell, so that the fill elsewhere stays as
+  # the router saw it.
+  set window_x [ord::microns_to_dbu 3.0]
+  set window_y [ord::microns_to_dbu 0.6]
+  set removed 0
+  foreach inst $inserted {
+    set loc [$inst getLocation]
+    set x [lindex $loc 0]
+    set y [lindex $loc 1]
+    foreach other [$block getInsts] {
+      if {![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} continue
+      set box [$other getBBox]
+      if {[$box xMax] < $x - $window_x || [$box xMin] > $x + $window_x} continue
+      if {[$box yMax] < $y - $window_y || [$box yMin] > $y + $window_y} continue
+      odb::dbInst_destroy $other
+      incr removed
+    }
+  }
+  puts "eco: $removed fill and decap cells removed around the new cells"
+
+  global_route -start_incremental
+
+  # only the new cells move
+  set status {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $inserted $inst] >= 0} continue
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  foreach inst $inserted { $inst setPlacementStatus PLACED }
+  detailed_placement
+  dict for {name placement} $status { [$block findInst $name] setPlacementStatus $placement }
+  check_placement -verbose
+
+  # Each net of a new cell loses its wires and is routed again.
+  set touched {}
+  foreach inst $inserted {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+
+  set fill_cells {}
+  foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "eco: $violations violations after detailed routing"
+  if {$violations > 0} {
+    write_db $build/5_2_eco_failed.odb
+    error "the ECO's detailed routing left $violations violations"
+  }
+}
+
 write_db $build/5_2_eco.odb

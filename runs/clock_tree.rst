@@ -79,3 +79,66 @@ checked against the gate's clock pin at the tree's leaf level instead of 150 ps 
 the copies cost in clock power is measured by the power scripts on the routed database (``power.rst``).
 
 Not checked here: clock pin slew at TT with extracted parasitics, which sign-off measures on the routed database.
+
+Fewer copies for power
+----------------------
+
+On route 2 the 25%-load power ratio came out at 41.45% against its 40% limit (``power.rst``). Each gate copy's clock
+pin is 2.19 fF in every size of ICG, and it switches every cycle whatever the load, so 1,388 gates put about 3 pF of
+pin capacitance alone on the ungated tree. Counted on the placed database of route 2 (``flow/clock_gates.tcl``'s
+splitting, no tree), the span limit, not the register count, set the number of copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers per copy, span
+     - gates
+   * - 16, 20 um (route 2)
+     - 1,388
+   * - 16, 40 um
+     - 921
+   * - 24, 40 um
+     - 744
+   * - 32, 40 um
+     - 651
+   * - 32, 60 um
+     - 469
+   * - 64, 80 um
+     - 277
+
+The clock-tree stage was run again on the placed database of route 2 with copies of at most 32 registers within
+40 um, and ``make power POWER_DESIGN=.../4_cts.odb`` measured both trees with placement wires, from the same
+testbench runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - gates
+     - idle
+     - 25% load
+     - full load (mW)
+     - spread at SS (ps, 10 ps bins)
+     - clock pins over 60 ps at TT (placement wires)
+     - stage slack setup / hold (ps)
+   * - 16 within 20 um (route 2)
+     - 1,388
+     - 3.29 mW, 13.16%
+     - 10.18 mW, 40.67%
+     - 25.03
+     - -50 to +40
+     - 2
+     - -0.8 / +4.5
+   * - 32 within 40 um
+     - 651
+     - 1.80 mW, 7.79%
+     - 8.46 mW, 36.59%
+     - 23.13
+     - -50 to +70
+     - 18
+     - -4.7 / +2.3
+
+The wider copies cost 10 to 20 ps of spread (17 registers, 15 of them the digit extractor's extracted digits, sit 45
+to 70 ps after the mean) and more clock pins over 60 ps with placement wires, which read about twice sign-off's
+figure on route 2 (73 ps against 37.8 ps). They save 1.5 mW at idle and 1.7 mW at 25% load. The flow now clones to
+at most 32 registers within 40 um.

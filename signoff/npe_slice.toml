@@ -11,6 +11,12 @@ synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
+# The ECO stage starts from the routed database and may only swap threshold-voltage twins and add delay cells
+# at hold endpoints, with their fill and wires. Ports, logic, the clock tree, pins and the outline must stay.
+[frozen]
+start = "$flow/5_route.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -20,7 +20,7 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $build/5_2_eco.spef
 read_spef -corner slow $build/5_2_eco.spef
 read_spef -corner fast $build/5_2_eco.spef
-puts [format "eco: before, setup %.1f ps (TNS %.1f) at SS, hold %.1f ps at FF" [sta::worst_slack -max] \
+puts [format "eco: before, setup %.1f ps (TNS %.1f) at SS, hold %.1f ps at SS and FF" [sta::worst_slack -max] \
   [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
 # threshold-voltage swaps
@@ -50,7 +50,7 @@ for {set round 0} {$round < 8 && [sta::worst_slack -max] < 0} {incr round} {
   if {$swapped == 0} break
 }
 puts "eco: $swaps cells swapped to SLVT"
-puts [format "eco: after, setup %.1f ps (TNS %.1f) at SS, hold %.1f ps at FF" [sta::worst_slack -max] \
+puts [format "eco: after, setup %.1f ps (TNS %.1f) at SS, hold %.1f ps at SS and FF" [sta::worst_slack -max] \
   [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
 # The extraction drops the router's patches from this session's database, and a GDS streamed from it missed 8 M2

@@ -1,5 +1,5 @@
 # ECO of npe_slice on the routed database as the router wrote it: the threshold-voltage swaps that flow/eco.tcl
-# chose, then one delay cell at each endpoint that misses the hold margin at FF
+# chose, then one delay cell at each endpoint that misses the hold margin at SS or FF
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set reports $build/reports
@@ -35,36 +35,44 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 read_spef -corner slow $build/5_2_eco.spef
 read_spef -corner fast $build/5_2_eco.spef
-puts [format "eco: after the swaps, setup %.1f ps at SS, hold %.1f ps at FF" [sta::worst_slack -max] \
+puts [format "eco: after the swaps, setup %.1f ps at SS, hold %.1f ps at SS and FF" [sta::worst_slack -max] \
   [sta::worst_slack -min]]
 
 # hold
 # Sign-off read the port paths into the scan chains 4 ps worse than this session did on the same wires (route 2),
-# so every endpoint below 5 ps at FF gets a delay cell, sized to bring it to 12 ps while setup at SS keeps 20 ps.
-# The cell goes next to the endpoint, and only it is placed: every other cell is locked.
+# so every endpoint below 5 ps at SS or FF gets a delay cell, sized to bring it to 12 ps at both corners while setup
+# at SS keeps 20 ps. Both corners count: a scan input path into a register behind a heavily loaded gate copy missed
+# at SS alone (route 3). The cell goes next to the endpoint, and only it is placed: every other cell is locked.
 set hold_margin 5.0
 set hold_target 12.0
 set setup_keep 20.0
 set ladder {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-proc endpoint_slack {pin kind corner} {
-  set ends [find_timing_paths -path_delay $kind -corner $corner -to $pin -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $ends] == 0} { return 1e30 }
-  return [get_property [lindex $ends 0] slack]
+# The worst slack at the pin over the corners given.
+proc endpoint_slack {pin kind corners} {
+  set worst 1e30
+  foreach corner $corners {
+    set ends [find_timing_paths -path_delay $kind -corner $corner -to $pin -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends]} { set worst [expr {min($worst, [get_property [lindex $ends 0] slack])}] }
+  }
+  return $worst
 }
 
 set endpoints {}
-foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $hold_margin] {
-  lappend endpoints [get_property $path_end endpoint]
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    set pin [get_property $path_end endpoint]
+    if {[lsearch -exact $endpoints $pin] < 0} { lappend endpoints $pin }
+  }
 }
-puts "eco: [llength $endpoints] endpoints below $hold_margin ps of hold at FF"
+puts "eco: [llength $endpoints] endpoints below $hold_margin ps of hold at SS or FF"
 
 set inserted {}
 set index 0
 foreach pin $endpoints {
   set endpoint [get_full_name $pin]
-  set hold_before [endpoint_slack $pin min fast]
+  set hold_before [endpoint_slack $pin min {slow fast}]
   set setup_before [endpoint_slack $pin max slow]
   set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
   set name eco_hold_$index
@@ -86,12 +94,12 @@ foreach pin $endpoints {
       $inst swapMaster [$db findMaster $previous]
       break
     }
-    if {[endpoint_slack $pin min fast] >= $hold_target} break
+    if {[endpoint_slack $pin min {slow fast}] >= $hold_target} break
     set previous $cell
   }
-  set hold [endpoint_slack $pin min fast]
+  set hold [endpoint_slack $pin min {slow fast}]
   set setup [endpoint_slack $pin max slow]
-  puts [format "eco: %s at %s, hold %.1f to %.1f ps at FF, setup %.1f to %.1f ps at SS" \
+  puts [format "eco: %s at %s, hold %.1f to %.1f ps at SS and FF, setup %.1f to %.1f ps at SS" \
     [[$inst getMaster] getName] $endpoint $hold_before $hold $setup_before $setup]
   lappend inserted $inst
 }

@@ -3,12 +3,10 @@
 # Synthesis gives each enable one clock gate, and the larger register groups (the multiplier's stages, the issue
 # queue's operands) spread over much of the strip. The tree builder then hangs a tree of three or four levels under
 # such a gate, and the gated registers end up 250 ps after the free ones. Here each gate is cloned until every copy
-# clocks at most 32 registers within a span of 40 um, and each copy is placed among its own registers, so that it
-# drives them directly within the clock slew limit and adds only its own delay. Each copy's clock pin (2.2 fF)
-# switches every cycle whatever the load: copies of at most 16 registers within 20 um made 1,388 gates, and the
-# tree and gates then drew about 3.8 mW at any load, which broke the 25%-load power target on route 2.
-set gate_fanout 32
-set gate_span [ord::microns_to_dbu 40]
+# clocks at most 16 registers within a span of 20 um, and each copy is placed among its own registers, so that it
+# drives them directly within the clock slew limit and adds only its own delay.
+set gate_fanout 16
+set gate_span [ord::microns_to_dbu 20]
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 set block [ord::get_db_block]
 

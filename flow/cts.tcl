@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
-# The tree is built on the two clock nets only. Its sinks are then the clock gates, each with at most 32 registers
+# The tree is built on the two clock nets only. Its sinks are then the clock gates, each with at most 16 registers
 # of its own, and the free registers, and nothing behind a gate gets a tree. The tree builder takes the gates for
 # macros: it clusters them as it does registers, and balances its register tree to their CLK pins rather than to an
 # estimate of their insertion delay, which put the free registers 50 to 100 ps after the gated ones. Dummy loads

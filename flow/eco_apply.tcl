@@ -68,6 +68,10 @@ foreach corner {slow fast} {
 }
 puts "eco: [llength $endpoints] endpoints below $hold_margin ps of hold at SS or FF"
 
+# Global routing follows the edits from here, so that the new nets get guides. Started after the edits, it left one
+# new net of route 3 without guides, and the detailed router left that net open without reporting it.
+if {[llength $endpoints]} { global_route -start_incremental }
+
 set inserted {}
 set index 0
 foreach pin $endpoints {
@@ -125,8 +129,6 @@ if {[llength $inserted]} {
   }
   puts "eco: $removed fill and decap cells removed around the new cells"
 
-  global_route -start_incremental
-
   # only the new cells move
   set status {}
   foreach inst [$block getInsts] {
@@ -168,9 +170,16 @@ if {[llength $inserted]} {
   detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
   puts "eco: $violations violations after detailed routing"
+  # The router reports no opens, so every net that lost its wires, or had none, must have one now.
+  dict for {name net} $touched {
+    if {[$net getWire] eq "NULL"} {
+      puts "eco: net $name has no wire after detailed routing"
+      incr violations
+    }
+  }
   if {$violations > 0} {
     write_db $build/5_2_eco_failed.odb
-    error "the ECO's detailed routing left $violations violations"
+    error "the ECO's detailed routing left $violations violations or open nets"
   }
 }
 

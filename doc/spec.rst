@@ -249,16 +249,17 @@ Clock tree
 
 The clocks enter from the east. Synthesis gives each register group one clock gate, and some groups (a multiplier
 stage, an issue queue entry's operands) spread over much of the strip. Before the tree is built, every gate is cloned
-until each copy clocks at most 32 registers within a span of 40 um, and each copy is placed among its registers, which
+until each copy clocks at most 16 registers within a span of 20 um, and each copy is placed among its registers, which
 it drives directly. The tree is then built on the two clock nets to the gates' clock pins and the free registers, and
 each group of free registers gets as many buffers as bring its mean arrival within 12 ps of the clock's mean register
 arrival. The SRAM clock pins hang on the leaves of the register tree rather than on a separate macro tree.
 
 So every register is clocked within a few tens of picoseconds of the mean, which is where the port budgets count
 from, and a gate's enable loses only the gate's own delay (about 50 ps at SS) against its registers. The cost is
-about 550 gate copies. Each copy's clock pin switches every cycle whatever the load, so the copies set much of the
-power floor: copies of at most 16 registers within 20 um (about 1,280 copies) kept the clock network at about 3.8 mW
-at any load and broke the 25%-load target.
+about 1,280 gate copies. Each copy's clock pin switches every cycle whatever the load, so the copies set much of the
+power floor: the clock network draws about 3.8 mW at any load, which breaks the 25%-load target. Copies of at most
+32 registers within 40 um (about 550) met the power targets but broke the clock pin slew limit, so the gate groups
+are a trade between the two that is still open.
 
 Power
 -----

@@ -139,6 +139,8 @@ testbench runs:
      - -4.7 / +2.3
 
 The wider copies cost 10 to 20 ps of spread (17 registers, 15 of them the digit extractor's extracted digits, sit 45
-to 70 ps after the mean) and more clock pins over 60 ps with placement wires, which read about twice sign-off's
-figure on route 2 (73 ps against 37.8 ps). They save 1.5 mW at idle and 1.7 mW at 25% load. The flow now clones to
-at most 32 registers within 40 um.
+to 70 ps after the mean) and more clock pins over 60 ps with placement wires (18 against 2). They save 1.5 mW at idle
+and 1.7 mW at 25% load. Route 3 took them to the GDS (``third_route.rst``): the power targets passed there (idle
+8.76%, 25% load 37.24%), but sign-off read 79.4 ps of clock pin slew at TT on 258 register pins, against 60 ps, so the
+flow went back to copies of at most 16 registers within 20 um. A buffer after each large copy, or a stronger gate,
+are the candidates for larger groups; that work is open.

@@ -65,6 +65,22 @@ leaves the operands in their issue registers instead. ``make power POWER_DESIGN=
      - 14.34%
      - **41.45%**
      - 26.53
+   * - clock tree 2 (route 2's tree), placement wires
+     - 13.16%
+     - **40.67%**
+     - 25.03
+   * - clock tree 3, copies of at most 32 registers within 40 um, placement wires
+     - 7.79%
+     - 36.59%
+     - 23.13
+   * - route 3 (0ead3a8, ECO 787b215), routed, with its SPEF
+     - 8.76%
+     - 37.24%
+     - 24.46
+   * - final, route 2 with its hold ECO (2369394), routed, with its SPEF
+     - 14.34%
+     - **41.45%**
+     - 26.53
 
 On the routed database ``make power`` gave::
 
@@ -75,3 +91,12 @@ The clock tree and the 1,388 cloned clock gates, which the placed database did n
 the load, so both ratios rose by about 7 points. ``make shares`` on the same database counted 9,234 of 9,386 flops
 behind clock gates (98.38%) and 1,517 of 69,814 cells SLVT (2.17%). The 25%-load miss is listed in
 ``signoff/pending``.
+
+Route 3 and the final database
+------------------------------
+
+Each clock-gate copy's clock pin (2.19 fF in every ICG size) switches every cycle, so the number of copies sets most
+of the constant power. Route 3 cloned the gates to at most 32 registers within 40 um (651 gates instead of 1,388) and
+met both power targets (idle 8.76%, 25% load 37.24%), but sign-off read 79.4 ps of clock pin slew at TT on 258
+register pins against 60 ps (``third_route.rst``). The final database keeps route 2's tree, so its ratios are route
+2's: idle 14.34% passes, and 25% load at 41.45% stays open in ``signoff/pending``.

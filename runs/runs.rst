@@ -138,3 +138,53 @@ changed the design are beside this file.
      - 0 (router), sign-off DRC and LVS pass
      - 16,025
      - ``second_route.rst``, ``second_signoff.rst``
+   * - route 2, hold ECO
+     - 4931c7c
+     - delay cells placed and routed on the routed database of route 2, GDS, sign-off in both modes (flow 0ead3a8)
+     - +0.4
+     - 0
+     - +0.5 (sign-off); +5.0 (flow)
+     - 0
+     - 0 (router), sign-off DRC and LVS pass
+     - 16,026
+     - ``third_route.rst``
+   * - clock tree 3
+     - 4931c7c
+     - gate copies of at most 32 registers within 40 um, repair
+     - -4.7
+     - -10
+     - +2.3
+     - 
+     - 
+     - 15,657
+     - ``clock_tree.rst``
+   * - global route 3
+     - 4931c7c
+     - global route and repair, hold margin 10 ps (clean checkout of 0ead3a8)
+     - +0.1
+     - 0
+     - +9.6
+     - 0
+     - 
+     - 15,743
+     - ``third_route.rst``
+   * - route 3
+     - 4931c7c
+     - detailed route, ECO, GDS, sign-off in both modes, from a clean checkout (flow 0ead3a8, ECO 787b215)
+     - +4.7
+     - 0
+     - +5.2 (flow)
+     - 0
+     - 0 (router); sign-off: clock pin slew 79.4 ps at TT, one ECO net open
+     - 15,743
+     - ``third_route.rst``
+   * - final (route 2 with its hold ECO)
+     - 4931c7c
+     - ECO, GDS, sign-off in both modes with ``--record`` (flow 2369394 on route 2's routed database)
+     - +0.4
+     - 0
+     - +0.5 (sign-off); +5.0 (flow)
+     - 0
+     - 0 (router); SIGNOFF PASS
+     - 16,026
+     - ``third_route.rst``

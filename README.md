@@ -10,10 +10,11 @@ the chip carries eight.
 ![Routed slice, 442.80 x 88.56 um: front end under the north input pins, the three upright table banks, the scaler and
 multiplier, and the exception queue macro in the north-east corner](runs/layout.png)
 
-The picture is the routed database of route 2 (RTL freeze, commit 4931c7c). The slice is **not signed off**: the
-last full run of the `signoff` command on it ended in SIGNOFF FAIL with 27 checks passed and one failed (hold, 7.3 ps
-on one scan input path), and the project's power script misses the 25%-load ratio (41.45% against 40%). Both stand in
-`signoff/pending` with their causes.
+The picture is the routed database of route 2 with its hold ECO (flow of commit 2369394, RTL freeze 4931c7c).
+The slice is **signed off**: the machine's `signoff` command, with every check in both modes, ended in
+SIGNOFF PASS (29 checks passed, 5 not applicable) on that database. Three targets that the command does not judge
+stay open in `signoff/pending`: the 25%-load power ratio (41.45% against 40%), the starting utilization (43.4%
+against 52%) and the cell count (69,817 against about 50,000).
 
 The RTL is frozen at commit 4931c7c, with the outline: die 442.80 x 88.56 um (39,214 um2), set by the upright table
 banks. At the specification's 52% the placed area (15,305 um2) would give a 396.7 x 79.3 um die, whose core is lower
@@ -21,34 +22,36 @@ than a bank.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Route 2 is the flow of commit c3f96b3 on the RTL of commit
-4931c7c. Sign-off figures are from the machine's `signoff` command; the others from the project's own scripts.
+Figures come from the runs named. "Final" is route 2 with its hold ECO: the stages to detailed routing of route 2
+(flow c3f96b3, byte for byte the same in 2369394), then the ECO, finish and GDS of commit 2369394, on the RTL of
+commit 4931c7c. Sign-off figures are from the machine's `signoff` command; the others from the project's own scripts.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| sign-off command, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, slack failed (hold) | `runs/second_signoff.rst`, route 2 (4931c7c) |
+| sign-off command, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 29 passed, 5 not applicable | `runs/third_route.rst`, final (2369394) |
 | bench on RTL and netlist, goals | pass | 15 of 15 items, gate-level 22 of 22; 1600 fields, 311 ambiguous, 1909 cycles (excess -2) | same |
 | latency after the last beat | at most 20 cycles | 20 | same |
 | coverage of lines and branches | 90% | 99.46% and 98.66% | CI on 33bace6 |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI on 33bace6; route 2 |
-| equivalence, RTL against netlist, crossings | pass | pass | route 2 |
-| setup at SS, extracted, 5% OCV | 0 ps | +0.4 ps (func); +904 ps (shift) | route 2 |
-| hold at FF and TT, extracted | 0 ps | -7.3 ps at FF, -3.1 ps at TT, 3 endpoints on `scan_in[2]` | route 2 |
-| port budgets, skew at port registers | within 5% of the period (58.8 ps) | 25.2 ps | route 2 |
-| clock pin slew at TT | at most 60 ps | 37.8 ps | route 2 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | route 2 |
-| routing, DRC, LVS | clean | pass (DRC on the deck's sampled windows, LVS by tracing metal to the cells' pins) | route 2 |
-| static IR drop | at most 2% per rail | 0.66% (4.6 mV) | route 2 |
-| SLVT share | at most 25% of cells | 2.17% (1,517 of 69,814) | `make shares`, route 2 |
-| flops behind clock gates | at least 92% | 98.38% (9,234 of 9,386) | `make shares`, route 2 |
-| idle power, standard cells at TT | at most 15% of full load | 14.34% (3.80 of 26.53 mW) | `make power`, route 2 |
-| 25%-load power, standard cells at TT | at most 40% of full load | **41.45%** (10.99 of 26.53 mW) | `make power`, route 2 |
-| scan shift through every chain | pass | 8 chains, 9,386 flops | `make scan-shift`, route 2 |
-| no unknown control output after reset | pass | pass (849 core and 92 ring cycles) | `make four-state`, route 2 |
-| cells | about 50,000 | 64,850 after synthesis, 69,814 placed and routed | route 2 |
-| starting utilization | 52% | 41.4% placed, 43.4% final (the upright banks set the strip height) | `make floorplan-final`, route 2 |
-| outline | 5:1 strip | 442.80 x 88.56 um die (5.000:1) | route 2 |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 690 s | 075163b |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI on 33bace6; final |
+| equivalence, RTL against netlist, crossings, frozen against the routed database | pass | pass | final |
+| setup at SS, extracted, 5% OCV | 0 ps | +0.37 ps (func); +904 ps (shift) | final |
+| hold at SS, TT and FF, extracted | 0 ps | +0.54 ps at FF on `ring_in_data[7]`; the scan input path of route 2 now has a delay cell | final |
+| port budgets, skew at port registers | within 5% of the period (58.8 ps) | 21.6 ps | final |
+| clock pin slew at TT | at most 60 ps | 37.8 ps | final |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | final |
+| routing, DRC, LVS | clean | pass (DRC on the deck's sampled windows, LVS by tracing metal to the cells' pins) | final |
+| static IR drop | at most 2% per rail | 0.66% (4.6 mV) | final |
+| SLVT share | at most 25% of cells | 2.17% (1,517 of 69,817) | `make shares`, final |
+| flops behind clock gates | at least 92% | 98.38% (9,234 of 9,386) | `make shares`, final |
+| idle power, standard cells at TT | at most 15% of full load | 14.34% (3.80 of 26.53 mW) | `make power`, final |
+| 25%-load power, standard cells at TT | at most 40% of full load | **41.45%** (10.99 of 26.53 mW); 37.24% on route 3, which failed clock slew | `make power`, final; route 3 (0ead3a8) |
+| scan shift through every chain | pass | 8 chains, 9,386 flops | `make scan-shift`, final |
+| no unknown control output after reset | pass | pass (849 core and 92 ring cycles) | `make four-state`, final |
+| cells | about 50,000 | 64,850 after synthesis, 69,817 placed and routed | final |
+| starting utilization | 52% | 41.4% placed, 43.4% final (the upright banks set the strip height) | `make floorplan-final`, final |
+| outline | 5:1 strip | 442.80 x 88.56 um die (5.000:1) | final |
+| `make signoff` from a clean checkout | runs end to end | ran end to end in a clean clone on route 3 (see below) | 0ead3a8 and 787b215 |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 845 s | a40d7dc |
 
 SRAM power (about 9.7 mW in every run) is an estimate from the macros' typical-only views and is left out of the
 ratios.
@@ -57,24 +60,23 @@ ratios.
 
 Closed: the specification and interface (`doc/`), the review table with the cases of the plan and of the changes
 after the first route, the reference model and vectors, the frozen RTL, the testbench and unit benches, the
-constraints of both modes, the flow from synthesis through the ECO stage to the GDS, the hand-off views (`make
-handoff`), the netlist simulations, the power and share scripts, `make signoff`, and CI with coverage. In the last full
-sign-off run every check but slack passed: routing, DRC, LVS, IR drop, clocks and port skew, electrical, crossings,
-equivalence, the bench on RTL and netlist, coverage and mutants.
+constraints of both modes, the flow from synthesis through the ECO stage (threshold-voltage swaps, then delay cells
+placed and routed at hold misses) to the GDS, the hand-off views (`make handoff`), the netlist simulations, the power
+and share scripts, `make signoff`, CI with coverage, and sign-off: SIGNOFF PASS on the final database.
 
 Open:
 
-- Hold. Three endpoints on the path from `scan_in[2]` to the first flop of chain 2 miss hold by up to 7.3 ps at FF.
-  The ECO stage makes only footprint-equal threshold-voltage swaps, because re-placing cells and routing their nets
-  on the routed database went wrong (`runs/second_route.rst`), so the delay cell this path needs is not in yet.
-- 25%-load power (41.45%). The clock tree and the 1,388 cloned gates cost about 3.8 mW at any load, which also puts
-  idle at 14.34% of full load. Fewer, larger gate groups or a gate higher in the tree for an idle slice are the
-  candidates, the latter an RTL change after freeze.
-- Utilization is 41.4% against the starting 52%, because turned banks have no pin access (`runs/r5_pin_access.rst`).
-- The cell count is about 30% over the estimate.
-- `make signoff` was not run end to end from a clean checkout in this session. Its stages ran one by one on the
-  working tree (the sign-off command, scan shift, four state, floorplan, shares, power, hand-off), and `make gds`
-  found the routed database up to date with the committed scripts.
+- 25%-load power (41.45% against 40%). The clock tree and the 1,388 cloned gates cost about 3.8 mW at any load,
+  which also puts idle at 14.34%. Route 3 cloned the gates to at most 32 registers within 40 um and met both power
+  targets (37.24%), but broke the clock pin slew limit (79.4 ps on 258 pins), so the flow went back to route 2's
+  groups (`runs/third_route.rst`). A buffer after each large copy, or a stronger gate, are the candidates.
+- Utilization is 43.4% against the starting 52%, because turned banks have no pin access (`runs/r5_pin_access.rst`).
+- The cell count is about 40% over the estimate.
+- `make signoff` ran end to end from a clean clone of 0ead3a8, but on route 3: it rebuilt synthesis to routing byte
+  for byte as route 2 up to placement, was stopped in the ECO stage, and reran from the ECO stage in the same clone
+  at 787b215. Its command and power checks failed there (clock slew, an ECO net left open, and the pending rows of
+  route 2), which led to commit 2369394. The final database was built by `make gds` in the working build folder,
+  where only the ECO stage onward had new inputs; the whole chain has not run from a clean checkout at 2369394.
 
 ## Building and testing
 

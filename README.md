@@ -50,8 +50,8 @@ commit 4931c7c. Sign-off figures are from the machine's `signoff` command; the o
 | cells | about 50,000 | 64,850 after synthesis, 69,817 placed and routed | final |
 | starting utilization | 52% | 41.4% placed, 43.4% final (the upright banks set the strip height) | `make floorplan-final`, final |
 | outline | 5:1 strip | 442.80 x 88.56 um die (5.000:1) | final |
-| `make signoff` from a clean checkout | runs end to end | ran end to end in a clean clone on route 3 (see below) | 0ead3a8 and 787b215 |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 845 s | a40d7dc |
+| `make signoff` | runs end to end and passes | on the working build at 28e2ed0 (flow up to date): SIGNOFF PASS with 30 checks (record compared), every project check passed or open as listed, 1,474 s; from a clean clone it ran end to end on route 3 (see below) | 28e2ed0; 0ead3a8 and 787b215 |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 1,075 s (beside a sign-off run) | 28e2ed0 |
 
 SRAM power (about 9.7 mW in every run) is an estimate from the macros' typical-only views and is left out of the
 ratios.

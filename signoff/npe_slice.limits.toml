@@ -70,3 +70,8 @@ min = 1000
 figure = "sustained_excess_cycles"
 value = "bench_sustained_cycles - bench_sustained_fields - bench_sustained_ambiguous"
 max = 0
+
+# outline fixed at RTL freeze: 52% of the placed cells and macros at 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 31470

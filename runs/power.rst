@@ -100,3 +100,100 @@ of the constant power. Route 3 cloned the gates to at most 32 registers within 4
 met both power targets (idle 8.76%, 25% load 37.24%), but sign-off read 79.4 ps of clock pin slew at TT on 258
 register pins against 60 ps (``third_route.rst``). The final database keeps route 2's tree, so its ratios are route
 2's: idle 14.34% passes, and 25% load at 41.45% stays open in ``signoff/pending``.
+
+Energy per field at 25% load
+----------------------------
+
+On the final database (route 2 with its hold ECO, with its SPEF), the load-dependent part of the 25%-load power is
+31.6% of the full-load one, not 25%, so a sparse field seemed to cost 1.27 times as much. We counted the fields from
+the stream handshakes in each run's window and read power by register group at TT, with the idle power taken off
+group by group, on the runs of ``make power`` and on two control runs of a copy of the bench (outside the
+repository): the 25%-load field list sent back to back (dense25) and the full-load list sent with gaps of 2 to 4
+cycles (sparsefull). The power reads matched ``make power`` to the microwatt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - fields in
+     - fields per cycle
+   * - full load
+     - 1,908
+     - 1,599
+     - 0.838
+   * - 25% load
+     - 3,231
+     - 799
+     - 0.247
+
+Three effects multiply to the 1.27:
+
+* field rate (1.18, measurement): the full-load run carries 0.838 fields a cycle, since 19.4% of its fields take a
+  second pass, while the 25%-load run offers a field on 25% of the cycles. With full-load energy per field at the
+  25% run's rate the ratio would be 39.62%.
+* field mix and order (1.023, measurement): the full-load run holds its 300 zeros in three blocks of identical
+  fields, and the 25%-load run interleaves 80% random values, 10% fractions and 10% zeros. Its input data bits
+  toggle 41.3 times a field against 34.5, and dense25 reads the same 41.4, so this follows the sequence, not the
+  rate. The ratio with it is 40.21%.
+* sparse traffic (1.048, design): the rest, up to 41.45%. sparsefull measured 40.78%.
+
+.. list-table:: Energy per field by group at TT (pJ), idle subtracted
+   :header-rows: 1
+
+   * - group
+     - full load
+     - 25% load
+     - from sparsity
+     - from the sequence
+   * - exact-fraction predictor logic
+     - 3.44
+     - 4.22
+     - +0.62
+     - +0.16
+   * - clock gates (1,388 copies)
+     - 2.60
+     - 3.05
+     - +0.55
+     - -0.11
+   * - field aligner logic
+     - 0.71
+     - 0.94
+     - +0.06
+     - +0.17
+   * - table address and select logic
+     - 0.10
+     - 0.28
+     - +0.17
+     - +0.02
+   * - multiplier registers
+     - 4.00
+     - 3.91
+     - +0.12
+     - -0.21
+   * - issue queue registers
+     - 0.49
+     - 0.36
+     - -0.18
+     - +0.05
+   * - all standard cells
+     - 31.89
+     - 34.19
+     - +1.56
+     - +0.74
+
+The design causes of the sparse part, with the change each would take and its estimated gain in the 25% ratio:
+
+* The predictor's operand is the significand ANDed with the candidate bit, which includes the field's valid, so it
+  goes to zero and back around every isolated field (40% of the group's toggles at 25% load). Masking with the last
+  valid field's candidate bit instead would keep it, about 0.25 points.
+* Each isolated field switches the clock gates' enables (the multiplier stages' valids, the issue and round gates)
+  on and off, 946 enable-pin toggles a field against 132 at full load. This is the cost of gating every field, and
+  it falls with the number of gate copies.
+* The table's bank address returns to the held write index and its read select to zero between lookups, which
+  toggles the 128-bit selected entry. Holding both between lookups would save about 0.1 points.
+
+The RTL stays frozen at 4931c7c for this release, so the predictor and table changes are not made: together they
+are worth about half a point and would need a new synthesis and verification of both units. They are listed as
+open in the README. The multiplier is not a cause: its operands hold between fields, and its energy per multiply is
+the same at both loads.

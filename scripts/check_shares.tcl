@@ -6,7 +6,10 @@ if {[ord::get_db_block] eq "NULL"} {
     puts "FAIL no database: give openroad -db FILE or set SHARES_DB"
     exit 1
   }
+  puts "input database $::env(SHARES_DB) sha256 [lindex [exec sha256sum $::env(SHARES_DB)] 0]"
   read_db $::env(SHARES_DB)
+} else {
+  puts "input database opened with -db, sha256 not known"
 }
 set block [ord::get_db_block]
 

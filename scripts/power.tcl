@@ -54,6 +54,16 @@ if {[llength $unlinked]} {
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   set wires "SPEF"
+
+  # A SPEF of another netlist leaves drivers without parasitics, which only warnings would show.
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set parasitics [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $parasitics -> unannotated_drivers]
+      || ![regexp {Found (\d+) partially unannotated drivers} $parasitics -> partial_drivers]} {
+    puts "FAIL $run: no parasitic annotation report for $::env(POWER_SPEF)"
+    exit 1
+  }
 } elseif {[string match *.odb $design]} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
@@ -93,6 +103,14 @@ if {abs($total - $cell_power - $macro_power - [lindex $groups 23]) > 1e-3 * $tot
 report_power -instances [get_cells -filter "ref_name =~ fakeram*"]
 
 puts [format "FIGURE %s_cell_mw %.4f" $run [expr {1e3 * $cell_power}]]
+puts [format "FIGURE %s_logic_dynamic_mw %.4f" $run \
+  [expr {1e3 * ([lindex $groups 4] + [lindex $groups 5] + [lindex $groups 8] + [lindex $groups 9])}]]
+puts [format "FIGURE %s_logic_leakage_mw %.4f" $run [expr {1e3 * ([lindex $groups 6] + [lindex $groups 10])}]]
+puts [format "FIGURE %s_clock_dynamic_mw %.4f" $run [expr {1e3 * ([lindex $groups 12] + [lindex $groups 13])}]]
+puts [format "FIGURE %s_clock_leakage_mw %.4f" $run [expr {1e3 * [lindex $groups 14]}]]
 puts [format "FIGURE %s_sram_estimate_mw %.4f" $run [expr {1e3 * $macro_power}]]
 puts [format "FIGURE %s_annotated_pct %.2f" $run $annotated_share]
 puts "FIGURE ${run}_wires $wires"
+if {$wires eq "SPEF"} {
+  puts "FIGURE ${run}_unannotated_drivers [expr {$unannotated_drivers + $partial_drivers}]"
+}

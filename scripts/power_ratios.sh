@@ -47,6 +47,17 @@ give_up() {
 }
 seconds() { echo $((SECONDS - $1)); }
 
+# input hashes
+# A report from these figures names its database by this hash, which is taken again at the end in case the
+# database was rewritten during the runs.
+[ -s "$design" ] || give_up "input: $design is missing or empty"
+design_sha=$(sha256sum "$design" | cut -d' ' -f1)
+echo "input design $design sha256 $design_sha"
+if [ -n "${POWER_SPEF:-}" ]; then
+  [ -s "$POWER_SPEF" ] || give_up "input: $POWER_SPEF is missing or empty"
+  echo "input spef $POWER_SPEF sha256 $(sha256sum "$POWER_SPEF" | cut -d' ' -f1)"
+fi
+
 # netlist
 # Taps, fill and decap cells have no function and stay out of the simulation.
 start=$SECONDS
@@ -158,5 +169,6 @@ for pair in idle:15 load25:40; do
   fi
   verdict "${run}_power_ratio" $status "$text"
 done
+[ "$(sha256sum "$design" | cut -d' ' -f1)" = "$design_sha" ] || give_up "input: $design changed during the runs"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -7,6 +7,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 THREADS ?= 4
+# Detailed routing, in the route and ECO stages, takes 8: it is most of the run, and it repeats exactly at a fixed count.
+ROUTE_THREADS ?= 8
 
 .PHONY: synth floorplan place cts global_route route eco finish gds clean FORCE
 
@@ -27,6 +29,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_DIR=$(abspath $(RTL_DIR)) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit -threads $(THREADS)
+OPENROAD_ROUTE := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit -threads $(ROUTE_THREADS)
 
 SYNTH_INPUTS = flow/config.mk constraints/func.sdc $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/kit.tcl flow/floorplan.tcl constraints/func.sdc
@@ -101,12 +105,12 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.hash
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
+	$(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_route.log
 
 $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/eco.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_2_eco.log
-	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee -a $(FLOW_BUILD)/logs/5_2_eco.log
+	$(OPENROAD_ROUTE) flow/eco_apply.tcl 2>&1 | tee -a $(FLOW_BUILD)/logs/5_2_eco.log
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/finish.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports

@@ -37,8 +37,8 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
-# The tree is built on the two clock nets only. Its sinks are then the clock gates, each with at most 16 registers
-# of its own, and the free registers, and nothing behind a gate gets a tree. The tree builder takes the gates for
+# The tree is built on the two clock nets only. Its sinks are then the clock gates, each with its own leaf buffers,
+# and the free registers, and nothing behind a gate gets a tree. The tree builder takes the gates for
 # macros: it clusters them as it does registers, and balances its register tree to their CLK pins rather than to an
 # estimate of their insertion delay, which put the free registers 50 to 100 ps after the gated ones. Dummy loads
 # are left out, because with two corners loaded the tree builder picks them from the FF Liberty and finds no master
@@ -90,54 +90,92 @@ foreach pin $macro_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
-# free registers
-# The tree is balanced to the clock gates' CLK pins, so the free registers would be clocked a gate's delay ahead of
-# the gated ones. The free registers of each leaf get a chain of buffers instead, one stage at a time, until their
-# mean arrival at SS is within 12 ps of the clock's mean register arrival. All registers are then clocked together,
-# and the port budgets, which count from that mean, hold at every register.
-set free_groups {}
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
+# late registers
+# The tree is balanced to the copies' CLK pins, so the free registers would be clocked a copy and a leaf buffer
+# ahead of the gated ones, and a copy with one light leaf reaches its registers 20 to 30 ps before one with six. Each
+# such group gets a chain of buffers ahead of it instead, one stage at a time, until its mean arrival at SS is
+# within 12 ps of the clock's mean register arrival: ahead of the copy's CLK pin for gated registers, and ahead of
+# the registers themselves for free ones. The mean is taken once, before the first stage, since each stage also moves
+# it later and would call for more. All registers are then clocked together, and the port budgets, which
+# count from that mean, hold at every register. A free chain's last buffer drives up to 22 registers, so it is a
+# BUFx6f, as the leaves are.
+proc gate_copy {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      dict lappend free_groups [$net getName] [$inst getName]/CLK
-    }
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {[string match BUF* $master]} { return [gate_copy [[$inst findITerm A] getNet]] }
   }
+  return ""
 }
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set stages 0
-for {set round 0} {$round < 4} {incr round} {
+proc delay_early_groups {groups prefix buffer_cell} {
+  global block
+  set stages 0
   estimate_parasitics -placement
   set means {}
   foreach clock {core_clk ring_clk} {
     dict set means $clock [dict get [lindex [::clock_arrival::measure $clock] 2] slow]
   }
-  set added 0
-  set index 0
-  dict for {net pins} $free_groups {
-    set sum 0.0
-    foreach pin $pins {
-      dict for {clock corners} [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise] {
-        set sum [expr {$sum + [dict get $corners slow] - [dict get $means $clock]}]
+  for {set round 0} {$round < 6} {incr round} {
+    if {$round > 0} { estimate_parasitics -placement }
+    set added 0
+    set index 0
+    dict for {name group} $groups {
+      lassign $group loads registers
+      set sum 0.0
+      foreach pin $registers {
+        dict for {clock corners} [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise] {
+          set sum [expr {$sum + [dict get $corners slow] - [dict get $means $clock]}]
+        }
       }
+      if {$sum / [llength $registers] < -12e-12} {
+        lassign [split [lindex $loads 0] /] inst_name pin_name
+        set driver_net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        insert_buffer -net [get_nets [$driver_net getName]] -load_pins [lmap pin $loads { sta::find_pin $pin }] \
+          -buffer_cell $buffer_cell -buffer_name clkbuf_${prefix}_${round}_$index \
+          -net_name clknet_${prefix}_${round}_$index
+        incr added
+      }
+      incr index
     }
-    if {$sum / [llength $pins] < -12e-12} {
-      set driver_net [[[$block findInst [lindex [split [lindex $pins 0] /] 0]] findITerm CLK] getNet]
-      insert_buffer -net [get_nets [$driver_net getName]] -load_pins [lmap pin $pins { sta::find_pin $pin }] \
-        -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clkbuf_free_${round}_$index -net_name clknet_free_${round}_$index
-      incr added
-    }
-    incr index
+    puts "clock: round $round, $added buffers ahead of $prefix groups"
+    incr stages $added
+    if {$added == 0} break
   }
-  puts "clock: round $round, $added buffers ahead of free registers"
-  incr stages $added
-  if {$added == 0} break
+  puts "clock: $stages buffers ahead of [dict size $groups] $prefix groups"
 }
-puts "clock: $stages buffers ahead of [llength [concat {*}[dict values $free_groups]]] free registers in\
-  [dict size $free_groups] groups"
+
+set copy_registers {}
+set free_registers {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set copy [gate_copy $net]
+  if {$copy ne ""} {
+    dict lappend copy_registers [$copy getName] [$inst getName]/CLK
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend free_registers [$net getName] [$inst getName]/CLK
+    }
+  }
+}
+set copy_groups {}
+set free_groups {}
+dict for {name registers} $copy_registers {
+  dict set copy_groups $name [list [list $name/CLK] $registers]
+}
+dict for {name registers} $free_registers {
+  dict set free_groups $name [list $registers $registers]
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+delay_early_groups $copy_groups copy BUFx4f_ASAP7_75t_L
+delay_early_groups $free_groups free BUFx6f_ASAP7_75t_L
 
 # constraints with the built tree
 # The port budgets now count from the mean register arrival. scan_en is left free, so that the shift paths along

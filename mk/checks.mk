@@ -120,3 +120,10 @@ ci:
 	failed=$$((6 - passed)); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# layout picture of the final database
+.PHONY: picture
+PICTURE_DB ?= $(FLOW_BUILD)/6_final.odb
+picture: $(PICTURE_DB)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_FILE=$(abspath runs/layout.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads 2 scripts/layout_picture.tcl

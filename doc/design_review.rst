@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan
 added the cases N1 to N4. The changes made after the first routed run (operand isolation by the held operand
 registers, the high part's increment carried with a second pass, the beat gate open on every transfer, and the cloned
-clock gates with the chain ends) were reviewed the same way and gave the cases C1 to C4. Each row gives the failing case, its severity, the fix now in the specification, and the
-test or run that covers it. Bench runs are named by their ``+test`` argument.
+clock gates with the chain ends) were reviewed the same way and gave the cases C1 to C4. The two-level gated clock
+(gate copies of up to 32 registers, each with its leaf buffers) was reviewed on its placed and clocked database and
+gave the cases C5 to C14, whose figures are estimates on global-route wires at TT unless a row says otherwise. Each
+row gives the failing case, its severity, the fix now in the specification or the flow, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +124,61 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
      - low
      - The interface document says so.
      - bench ``resets`` (``in_tready`` low during each core reset)
+   * - C5
+     - A gated register's enable now loses a copy and a leaf buffer against its clock, 66.9 ps on average at SS and up
+       to 95 ps on the slowest branch, where one level of copies lost about 50 ps. The tightest enable paths into the
+       copies had 2.7 ps (setup) and 1.4 ps (hold) to spare at the tree.
+     - medium
+     - None in the RTL. The specification gives the loss, and the enable paths stay in the timing runs.
+     - sign-off ``timing`` in both modes on the final database
+   * - C6
+     - A copy whose registers all fit one leaf reaches them about 12 ps before the mean, while one with six leaves
+       reaches them 15 ps after it, so neighbouring gated groups see 27 ps of skew and need more hold buffers.
+     - medium
+     - The tree stage buffers every copy whose registers arrive more than 12 ps before the mean ahead of its clock pin,
+       against a mean taken once.
+     - clock tree stage log (buffers ahead of copy groups), sign-off ``timing`` and ``skew``
+   * - C7
+     - The SRAM clock pins hang on free leaves and are clocked 46 to 54 ps before the register mean.
+     - low
+     - None. The early SRAM clock eases hold into the SRAMs and setup out of them, both of which bind at the SRAM pins.
+     - sign-off ``timing`` (SRAM pin paths at SS and FF)
+   * - C8
+     - The last buffer of a free chain, a BUFx4f, drove 16 to 22 registers and reached about 55 ps of clock slew at TT
+       against the 60 ps limit.
+     - medium
+     - Free chains end in a BUFx6f, as the leaves do.
+     - sign-off ``slew``
+   * - C9
+     - Between copies of one gate, hold read -0.7 ps after the tree and +8.8 ps at global route.
+     - low
+     - None beyond the hold repair and the scripted ECO stage.
+     - sign-off ``timing`` (hold at SS, TT and FF in both modes)
+   * - C10
+     - A copy whose SE pin lost ``scan_en`` in cloning would stop its registers' chains in shift mode. The review
+       found every copy's SE pin on ``scan_en``, so no fault was shown.
+     - none shown
+     - None.
+     - ``make scan-shift``; sign-off ``timing`` in shift mode
+   * - C11
+     - Skew between port registers, gated and free, was estimated at 36.6 ps.
+     - low
+     - None needed, the limit is 58.8 ps.
+     - sign-off ``skew``
+   * - C12
+     - The ECO stage could undo the balancing if it resized clock cells. It swaps only cells on failing data paths to
+       their SLVT twins and skips the gates, and its hold cells go on data pins, so no fault was shown.
+     - none shown
+     - None.
+     - sign-off ``timing`` and ``slew`` on the ECO database
+   * - C13
+     - A copy that lost its gate's ENA net would leave its registers clocked on every cycle. Every copy takes its
+       gate's ENA and SE nets, and the gated share stayed at 98.38%, so no fault was shown.
+     - none shown
+     - None.
+     - ``make shares``
+   * - C14
+     - The specification still described one level of copies of 16 registers.
+     - low
+     - The clock tree section describes the copies and leaf buffers.
+     - this review

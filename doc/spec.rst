@@ -4,7 +4,7 @@ Perham-NPE slice specification
 Perham-NPE is the number parser of a data-center analytics ingest accelerator. Each slice takes ASCII numeric fields
 from the field splitter, converts each to an IEEE 754 binary64 value rounded to nearest even with subnormals, and hands
 the result to the column writer. The chip carries eight identical slices, each a flat ASAP7 macro ``npe_slice`` with a
-core clock of 0.85 GHz, about 50,000 cells and four SRAMs. What the ports show is specified in the interface document
+core clock of 0.85 GHz, about 65,000 cells and four SRAMs. What the ports show is specified in the interface document
 (Perham-NPE slice interface). This document describes how the slice is built and why.
 
 Method
@@ -199,6 +199,15 @@ about 25 ps of skew, about 900 ps per stage remain for logic and wire.
    * - crossings
      - one core period of ``set_max_delay`` on the held data and handshake levels between the clocks
 
+Size
+----
+
+The plan estimated about 50,000 cells. With ``SLOT_CHARS`` at 24, the setting nearest that estimate, the frozen RTL
+(commit 4931c7c) synthesizes to 64,850 cells, so the planned size of the slice is about 65,000 cells after synthesis
+and about 70,000 once scan, the clock tree and timing repair are in. The 64 x 64 Booth multiplier with its three
+stages of sideband (about 21,000 cells) and the exact-fraction predictor (about 7,000) account for the difference.
+Both serve the function, so neither is cut, and nothing is added to reach the estimate.
+
 Floorplan
 ---------
 
@@ -249,17 +258,23 @@ Clock tree
 
 The clocks enter from the east. Synthesis gives each register group one clock gate, and some groups (a multiplier
 stage, an issue queue entry's operands) spread over much of the strip. Before the tree is built, every gate is cloned
-until each copy clocks at most 16 registers within a span of 20 um, and each copy is placed among its registers, which
-it drives directly. The tree is then built on the two clock nets to the gates' clock pins and the free registers, and
-each group of free registers gets as many buffers as bring its mean arrival within 12 ps of the clock's mean register
-arrival. The SRAM clock pins hang on the leaves of the register tree rather than on a separate macro tree.
+until each copy clocks at most 32 registers within a span of 40 um, and each copy is placed among its registers. A
+copy drives one leaf buffer (BUFx6f) for every 16 of its registers within 20 um, placed among them, so every gated
+register sits exactly one copy and one leaf buffer below the tree. The tree is then built on the two clock nets to
+the copies' clock pins and the free registers. A copy with one light leaf reaches its registers earlier than one with
+six, and the free registers, with no copy and leaf ahead of them, earlier still. So each copy whose registers arrive
+more than 12 ps before the clock's mean register arrival gets buffers ahead of its clock pin, and each group of free
+registers a chain of buffers ending in a BUFx6f, until its mean arrival is within 12 ps of the clock's mean. The SRAM
+clock pins hang on the leaves of the register tree rather than on a separate macro tree.
 
 So every register is clocked within a few tens of picoseconds of the mean, which is where the port budgets count
-from, and a gate's enable loses only the gate's own delay (about 50 ps at SS) against its registers. The cost is
-about 1,280 gate copies. Each copy's clock pin switches every cycle whatever the load, so the copies set much of the
-power floor: the clock network draws about 3.8 mW at any load, which breaks the 25%-load target. Copies of at most
-32 registers within 40 um (about 550) met the power targets but broke the clock pin slew limit, so the gate groups
-are a trade between the two that is still open.
+from. A gate's enable loses the copy's and the leaf buffer's delay against its registers, about 67 ps at SS on
+average and up to 95 ps on the slowest branch. The sizes come from two figures. Each copy's clock pin (2.27 fF)
+switches on every cycle whatever the load, so the number of copies sets the power floor: 1,388 copies of 16 registers
+kept the 25%-load power at 41% of full load, and 651 copies of 32 met it at 37%. A copy of 32 that drove its
+registers directly reached 79 ps of clock pin slew at TT against the 60 ps limit, while 16 registers within 20 um on
+one driver of that strength stayed at 38 ps. The leaf buffers take that load behind the gate, where they switch only
+in enabled cycles.
 
 Power
 -----

@@ -122,8 +122,11 @@ ci:
 	[ $$failed -eq 0 ]
 
 # layout picture of the final database
+# The GUI draws no cell outlines at a coarse scale, so the picture is drawn at 0.15 um a pixel and then reduced.
 .PHONY: picture
 PICTURE_DB ?= $(FLOW_BUILD)/6_final.odb
 picture: $(PICTURE_DB)
-	PICTURE_DB=$(PICTURE_DB) PICTURE_FILE=$(abspath runs/layout.png) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit -threads 2 scripts/layout_picture.tcl
+	mkdir -p build/picture
+	PICTURE_DB=$(PICTURE_DB) PICTURE_FILE=$(abspath build/picture/layout_full.png) PICTURE_RESOLUTION=0.15 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 2 scripts/layout_picture.tcl
+	magick build/picture/layout_full.png -resize 1000x runs/layout.png

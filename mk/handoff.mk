@@ -1,6 +1,6 @@
 # Hand-off views of npe_slice for chip integration
 
-.PHONY: handoff
+.PHONY: handoff power-report
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
@@ -12,17 +12,27 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_THREADS ?= 2
 
-# The power report is the summary of make power. It is handed over only when it was written after the database and
-# from extracted wires, so a report from an earlier layout never goes out under this one's name.
-HANDOFF_POWER_LOG ?= $(POWER_BUILD)/logs/power.log
-
 HANDOFF_OPENROAD = FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_GDS=$(HANDOFF_GDS) \
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit -threads $(HANDOFF_THREADS)
 
 HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,npe_slice.lef npe_slice.v npe_slice_pg.v npe_slice.gds \
-	npe_slice_func.sdc npe_slice_shift.sdc $(foreach corner,$(HANDOFF_CORNERS),npe_slice_$(corner).lib npe_slice_$(corner).spef))
+	$(foreach mode,$(HANDOFF_MODES),npe_slice_$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),npe_slice_$(corner).lib npe_slice_$(corner).spef))
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/npe_slice_$(corner).spef)
+HANDOFF_POWER_REPORT := $(HANDOFF_DIR)/npe_slice_power.rst
+
+# SDC read-back: every mode at every corner, and the self-test's damages
+HANDOFF_READBACKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_FLOW_SLACK := $(HANDOFF_READBACKS:%=$(HANDOFF_WORK)/sdc/flow_%.txt)
+HANDOFF_DAMAGES := budget port bound
+HANDOFF_STA = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)/sdc \
+	sta -no_init -exit -threads 1
+HANDOFF_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(HANDOFF_THREADS) -O
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
 
 # abstract and netlists
 $(HANDOFF_DIR)/npe_slice.lef $(HANDOFF_DIR)/npe_slice.v $(HANDOFF_DIR)/npe_slice_pg.v &: $(HANDOFF_DB) flow/handoff/abstract.tcl
@@ -39,27 +49,69 @@ $(HANDOFF_DIR)/npe_slice.gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/npe_slice_%.sdc: constraints/%.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# constraints
+# One session a mode runs the flow's constraints on the database with both corners and their SPEF. It writes the
+# hand-off SDC from the commands as they ran, and the flow's own worst slack at each corner for the read-back.
+.SECONDARY: $(HANDOFF_FLOW_SLACK)
+$(HANDOFF_DIR)/npe_slice_%.sdc $(HANDOFF_WORK)/sdc/flow_%_slow.txt $(HANDOFF_WORK)/sdc/flow_%_fast.txt: \
+    constraints/%.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) flow/kit.tcl flow/handoff/sdc.tcl flow/handoff/slack.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/sdc
+	HANDOFF_MODE=$* $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/sdc_$*.log
 
-# check and manifest
-# The check runs on every call, so a view that went missing or empty since the last run fails the target.
-handoff: $(HANDOFF_VIEWS)
-	mkdir -p $(HANDOFF_WORK)/logs
+# read-back
+# Each SDC is read in a fresh OpenSTA session with the netlist, the corner's SPEF and the kit's libraries only.
+# No endpoint may be left unconstrained, every port keeps its constraint, and the worst slack of each port group
+# and path group must match the flow's within 1 ps.
+.PHONY: $(HANDOFF_READBACKS:%=handoff_readback_%) $(HANDOFF_DAMAGES:%=handoff_self_test_%)
+$(HANDOFF_READBACKS:%=handoff_readback_%): handoff_readback_%: $(HANDOFF_WORK)/sdc/flow_%.txt $(HANDOFF_VIEWS) \
+    flow/handoff/readback.tcl flow/handoff/slack.tcl
+	mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/sdc
+	HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/npe_slice_$(call mode_of,$*).sdc HANDOFF_FIGURES=$< \
+	  $(HANDOFF_STA) flow/handoff/readback.tcl > $(HANDOFF_WORK)/logs/sdc_readback_$*.log 2>&1; \
+	status=$$?; cat $(HANDOFF_WORK)/logs/sdc_readback_$*.log; exit $$status
+
+# The self-test damages a copy of the functional SDC and passes only when the read-back fails on the damage.
+$(HANDOFF_DAMAGES:%=handoff_self_test_%): handoff_self_test_%: $(HANDOFF_WORK)/sdc/flow_func_slow.txt $(HANDOFF_VIEWS) \
+    flow/handoff/readback.tcl flow/handoff/slack.tcl
+	mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/sdc
+	HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_DAMAGE=$* \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/npe_slice_func.sdc HANDOFF_FIGURES=$< \
+	  $(HANDOFF_STA) flow/handoff/readback.tcl > $(HANDOFF_WORK)/logs/sdc_self_test_$*.log 2>&1; \
+	status=$$?; cat $(HANDOFF_WORK)/logs/sdc_self_test_$*.log; exit $$status
+
+# power report
+# Its sources are the logs of make power and make shares and the report of the sign-off command on this database,
+# so it fails until those have run.
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_BUILD)/npe_slice/report.json
+POWER_REPORT_SOURCES = --database $(HANDOFF_DB) --power-log $(POWER_BUILD)/logs/power.log \
+	--shares-log $(POWER_BUILD)/logs/shares.log --signoff-report $(HANDOFF_SIGNOFF_REPORT)
+
+power-report:
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs
+	status=0; \
+	python3 scripts/power_report.py $(POWER_REPORT_SOURCES) $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) \
+	  --output $(HANDOFF_POWER_REPORT) 2>&1 | tee $(HANDOFF_WORK)/logs/power_report.log || status=1; \
+	python3 scripts/power_report.py --self-test $(POWER_REPORT_SOURCES) 2>&1 | \
+	  tee $(HANDOFF_WORK)/logs/power_report_self_test.log || status=1; \
+	exit $$status
+
+# checks and manifest
+# The checks run on every call, so a view that went missing or empty since the last run fails the target. The
+# read-back and its self-test run even when an earlier check failed, and the manifest is written only when all pass.
+handoff: $(HANDOFF_VIEWS) power-report
+	mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/sdc
 	rm -f $(HANDOFF_DIR)/manifest.txt
-	$(HANDOFF_OPENROAD) flow/handoff/check.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/check.log
-	if [ -s $(HANDOFF_POWER_LOG) ] && [ $(HANDOFF_POWER_LOG) -nt $(HANDOFF_DB) ] && \
-	    grep -q '_wires SPEF$$' $(HANDOFF_POWER_LOG); then \
-	  cp $(HANDOFF_POWER_LOG) $(HANDOFF_DIR)/npe_slice_power.txt; \
-	else \
-	  rm -f $(HANDOFF_DIR)/npe_slice_power.txt; \
-	  echo "handoff: no power report from this layout's SPEF in $(HANDOFF_POWER_LOG), none handed over"; \
-	fi
+	status=0; \
+	$(HANDOFF_OPENROAD) flow/handoff/check.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/check.log || status=1; \
+	$(HANDOFF_SUBMAKE) $(HANDOFF_READBACKS:%=handoff_readback_%) || status=1; \
+	$(HANDOFF_SUBMAKE) $(HANDOFF_DAMAGES:%=handoff_self_test_%) || status=1; \
+	exit $$status
 	database_sha=$$(sha256sum $(HANDOFF_DB) | cut -d' ' -f1); \
 	cd $(HANDOFF_DIR) && { \
 	  echo "# npe_slice views from $(HANDOFF_DB) (sha256 $$database_sha): file, bytes, sha256"; \
-	  for file in $(notdir $(HANDOFF_VIEWS)) $$(ls npe_slice_power.txt 2>/dev/null); do \
+	  for file in $(notdir $(HANDOFF_VIEWS) $(HANDOFF_POWER_REPORT)); do \
+	    [ -s $$file ] || { echo "handoff: $$file is missing or empty" >&2; exit 1; }; \
 	    printf '%-24s %10d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	  done; \
 	} > manifest.txt.new && mv manifest.txt.new manifest.txt

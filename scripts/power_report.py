@@ -340,13 +340,15 @@ def self_test(arguments):
     passed = 0
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
+        # Without a report from the sources as they are, a refused damage proves nothing.
         try:
             generate(arguments)
             print("PASS undamaged sources: report generated")
             passed += 1
         except SourceError as error:
             print(f"FAIL undamaged sources: {error}")
-            failed += 1
+            print("0 passed, 1 failed")
+            return 1
         for index, (title, source, edit, damage) in enumerate(cases):
             damaged = argparse.Namespace(**vars(arguments))
             target = os.path.join(folder, f"case{index}")

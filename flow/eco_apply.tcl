@@ -45,6 +45,11 @@ puts [format "eco: after the swaps, setup %.1f ps at SS, hold %.1f ps at SS and 
 # at SS alone (route 3). The cell goes next to the endpoint, and only it is placed: every other cell is locked.
 set hold_margin 5.0
 set hold_target 12.0
+# Paths from input ports read up to 9.4 ps worse at sign-off than here (route 4, ring_in_data[6] at FF: +7.4 ps here,
+# -2.0 ps at sign-off), since sign-off times each corner in a session of its own and takes the port budgets' reference
+# pin there. Their endpoints get a wider margin.
+set port_margin 15.0
+set port_target 22.0
 set setup_keep 20.0
 set ladder {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -66,7 +71,17 @@ foreach corner {slow fast} {
     if {[lsearch -exact $endpoints $pin] < 0} { lappend endpoints $pin }
   }
 }
-puts "eco: [llength $endpoints] endpoints below $hold_margin ps of hold at SS or FF"
+set port_endpoints {}
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner $corner \
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max $port_margin] {
+    set pin [get_property $path_end endpoint]
+    if {[lsearch -exact $endpoints $pin] < 0} { lappend endpoints $pin }
+    if {[lsearch -exact $port_endpoints $pin] < 0} { lappend port_endpoints $pin }
+  }
+}
+puts "eco: [llength $endpoints] endpoints below $hold_margin ps of hold at SS or FF, or below $port_margin ps from\
+  an input port ([llength $port_endpoints])"
 
 # Global routing follows the edits from here, so that the new nets get guides. Started after the edits, it left one
 # new net of route 3 without guides, and the detailed router left that net open without reporting it.
@@ -78,6 +93,7 @@ foreach pin $endpoints {
   set endpoint [get_full_name $pin]
   set hold_before [endpoint_slack $pin min {slow fast}]
   set setup_before [endpoint_slack $pin max slow]
+  set target [expr {[lsearch -exact $port_endpoints $pin] >= 0 ? $port_target : $hold_target}]
   set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
   set name eco_hold_$index
   incr index
@@ -98,7 +114,7 @@ foreach pin $endpoints {
       $inst swapMaster [$db findMaster $previous]
       break
     }
-    if {[endpoint_slack $pin min {slow fast}] >= $hold_target} break
+    if {[endpoint_slack $pin min {slow fast}] >= $target} break
     set previous $cell
   }
   set hold [endpoint_slack $pin min {slow fast}]

@@ -36,6 +36,68 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# free registers on global-route wires
+# The tree stage balances on placement wires, which read the copy and leaf stages of a gated branch too fast. On
+# route 4 sign-off put free port registers up to 72 ps before the mean at SS, against 58.8 ps allowed, where the tree
+# stage had every free group within 12 ps. Each free group is measured again here and gets a further BUFx6f ahead
+# of it while its mean arrival at SS is more than 12 ps before the clock's mean register arrival.
+proc behind_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {[string match BUF* $master]} { return [behind_gate [[[$iterm getInst] findITerm A] getNet]] }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set free_groups {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {![behind_gate $net]} { dict lappend free_groups [$net getName] [$inst getName]/CLK }
+}
+set means {}
+foreach clock {core_clk ring_clk} {
+  dict set means $clock [dict get [lindex [::clock_arrival::measure $clock] 2] slow]
+}
+set stages 0
+for {set round 0} {$round < 4} {incr round} {
+  if {$round > 0} { estimate_parasitics -global_routing }
+  set early {}
+  dict for {net_name pins} $free_groups {
+    set sum 0.0
+    foreach pin $pins {
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise] {
+        set sum [expr {$sum + [dict get $corners slow] - [dict get $means $clock]}]
+      }
+    }
+    set offset [expr {$sum / [llength $pins]}]
+    if {$offset < -12e-12} { lappend early $pins $offset }
+  }
+  puts "clock: round $round, [expr {[llength $early] / 2}] free groups more than 12 ps early on global-route wires"
+  if {![llength $early]} break
+
+  # The router follows the edits, so that the new nets get guides. insert_buffer legalizes its cell with the
+  # detailed placer, which crashed (signal 8 in Opendp::pointOffMacro) until a detailed_placement had set it up.
+  global_route -start_incremental
+  detailed_placement
+  set index 0
+  foreach {pins offset} $early {
+    set driver_net [[[$block findInst [lindex [split [lindex $pins 0] /] 0]] findITerm CLK] getNet]
+    puts [format "clock: %d registers on %s at %.1f ps" [llength $pins] [$driver_net getName] [expr {$offset * 1e12}]]
+    insert_buffer -net [get_nets [$driver_net getName]] -load_pins [lmap pin $pins { sta::find_pin $pin }] \
+      -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name clkbuf_late_${round}_$index -net_name clknet_late_${round}_$index
+    incr index
+    incr stages
+  }
+  detailed_placement
+  global_route -end_incremental
+}
+puts "clock: $stages buffers ahead of [dict size $free_groups] free groups on global-route wires"
+estimate_parasitics -global_routing
+
 # repair
 # Each round of repair is legalised and its moved nets routed again before the next estimate. The slew and
 # capacitance margins cover the step from global-route estimates to extracted parasitics, which in the first routed

@@ -165,6 +165,26 @@ if {[info exists damage]} {
   exit 0
 }
 
+# listed miss
+# In shift mode OpenSTA passes no clock edge through a gate whose SE is held at 1, so the registers behind the gates
+# are unconstrained here and in the flow's own session alike. While signoff/pending lists handoff_sdc_shift, only
+# those endpoints are taken as open. A listed row with nothing under it fails.
+set listed 0
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  set listed [regexp -line {^handoff_sdc_shift\s} [read $file]]
+  close $file
+}
+if {$listed && $mode eq "shift"} {
+  set open [lsearch -all -inline -regexp $failures {in the flow's own session too$}]
+  set failures [lsearch -all -inline -not -regexp $failures {in the flow's own session too$}]
+  if {[llength $open]} {
+    puts "OPEN [llength $open] endpoints unconstrained in the flow's own session too (listed in signoff/pending)"
+  } else {
+    lappend failures "signoff/pending lists handoff_sdc_shift, but no endpoint is unconstrained: remove the row"
+  }
+}
+
 foreach failure [lrange $failures 0 39] { puts "FAIL $failure" }
 if {[llength $failures] > 40} { puts "FAIL and [expr {[llength $failures] - 40}] more" }
 puts "sdc readback $mode $corner: [llength $failures] failures"

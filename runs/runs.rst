@@ -188,3 +188,33 @@ changed the design are beside this file.
      - 0 (router); SIGNOFF PASS
      - 16,026
      - ``third_route.rst``
+   * - clock tree 4
+     - 4931c7c
+     - gate copies of at most 32 registers within 40 um, each with BUFx6f leaves of 16, balanced copies, repair
+     - -5.8
+     - -13
+     - +0.4
+     - 
+     - 
+     - 15,887
+     - ``fourth_route.rst``
+   * - global route 4
+     - 4931c7c
+     - global route and repair (clean checkout of f701baa)
+     - -28.4
+     - -409
+     - +9.9
+     - 0
+     - 
+     - 
+     - ``fourth_route.rst``
+   * - route 4
+     - 4931c7c
+     - detailed route at 8 threads, ECO, GDS, sign-off in both modes (make signoff, 146 minutes)
+     - +1.6
+     - 0
+     - +5.1 (flow); -2.0 (sign-off)
+     - 0
+     - 0 (router); sign-off: port skew 71.8 ps at SS, hold -2.0 ps at FF on ring inputs
+     - 15,959
+     - ``fourth_route.rst``

@@ -10,73 +10,54 @@ the chip carries eight.
 ![Routed slice, 442.80 x 88.56 um: front end under the north input pins, the three upright table banks, the scaler and
 multiplier, and the exception queue macro in the north-east corner](runs/layout.png)
 
-The picture is the routed database of route 2 with its hold ECO (flow of commit 2369394, RTL freeze 4931c7c).
-The slice is **signed off**: the machine's `signoff` command, with every check in both modes, ended in
-SIGNOFF PASS (29 checks passed, 5 not applicable) on that database. Three targets that the command does not judge
-stay open in `signoff/pending`: the 25%-load power ratio (41.45% against 40%), the starting utilization (43.4%
-against 52%) and the cell count (69,817 against about 50,000).
-
-The RTL is frozen at commit 4931c7c, with the outline: die 442.80 x 88.56 um (39,214 um2), set by the upright table
-banks. At the specification's 52% the placed area (15,305 um2) would give a 396.7 x 79.3 um die, whose core is lower
-than a bank.
+The picture is the routed database of route 5 (flow of commit 175a724 on the RTL frozen at 4931c7c).
+The slice is **not signed off**. The machine's `signoff` command, with every check in both modes and `--record`,
+ends in SIGNOFF OPEN on that database: 28 checks passed, and the only failure is the outline goal, which stands in
+`signoff/pending` (`runs/excerpts/signoff_final.txt`). Two project checks are open as listed: the starting
+utilization and the shift-mode hand-off SDC in OpenSTA.
 
 ## Targets and results
 
-Figures come from the runs named. "Final" is route 2 with its hold ECO: the stages to detailed routing of route 2
-(flow c3f96b3, byte for byte the same in 2369394), then the ECO, finish and GDS of commit 2369394, on the RTL of
-commit 4931c7c. Sign-off figures are from the machine's `signoff` command; the others from the project's own scripts.
+Figures come from route 5 (commit 175a724, `runs/fourth_route.rst`): `make signoff` in a clone that had run it end
+to end from an empty build folder at f701baa (route 4, 146 minutes), rerun from the global-route stage (125
+minutes). Sign-off figures are from the `signoff` command; the others from the project's scripts.
 
-| Target | Specification | Measured | Run (commit) |
-|---|---|---|---|
-| sign-off command, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: 29 passed, 5 not applicable | `runs/third_route.rst`, final (2369394) |
-| bench on RTL and netlist, goals | pass | 15 of 15 items, gate-level 22 of 22; 1600 fields, 311 ambiguous, 1909 cycles (excess -2) | same |
-| latency after the last beat | at most 20 cycles | 20 | same |
-| coverage of lines and branches | 90% | 99.46% and 98.66% | CI on 33bace6 |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | CI on 33bace6; final |
-| equivalence, RTL against netlist, crossings, frozen against the routed database | pass | pass | final |
-| setup at SS, extracted, 5% OCV | 0 ps | +0.37 ps (func); +904 ps (shift) | final |
-| hold at SS, TT and FF, extracted | 0 ps | +0.54 ps at FF on `ring_in_data[7]`; the scan input path of route 2 now has a delay cell | final |
-| port budgets, skew at port registers | within 5% of the period (58.8 ps) | 21.6 ps | final |
-| clock pin slew at TT | at most 60 ps | 37.8 ps | final |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | final |
-| routing, DRC, LVS | clean | pass (DRC on the deck's sampled windows, LVS by tracing metal to the cells' pins) | final |
-| static IR drop | at most 2% per rail | 0.66% (4.6 mV) | final |
-| SLVT share | at most 25% of cells | 2.17% (1,517 of 69,817) | `make shares`, final |
-| flops behind clock gates | at least 92% | 98.38% (9,234 of 9,386) | `make shares`, final |
-| idle power, standard cells at TT | at most 15% of full load | 14.34% (3.80 of 26.53 mW) | `make power`, final |
-| 25%-load power, standard cells at TT | at most 40% of full load | **41.45%** (10.99 of 26.53 mW); 37.24% on route 3, which failed clock slew | `make power`, final; route 3 (0ead3a8) |
-| scan shift through every chain | pass | 8 chains, 9,386 flops | `make scan-shift`, final |
-| no unknown control output after reset | pass | pass (849 core and 92 ring cycles) | `make four-state`, final |
-| cells | about 50,000 | 64,850 after synthesis, 69,817 placed and routed | final |
-| starting utilization | 52% | 41.4% placed, 43.4% final (the upright banks set the strip height) | `make floorplan-final`, final |
-| outline | 5:1 strip | 442.80 x 88.56 um die (5.000:1) | final |
-| `make signoff` | runs end to end and passes | on the working build at 28e2ed0 (flow up to date): SIGNOFF PASS with 30 checks (record compared), every project check passed or open as listed, 1,474 s; from a clean clone it ran end to end on route 3 (see below) | 28e2ed0; 0ead3a8 and 787b215 |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 1,075 s (beside a sign-off run) | 28e2ed0 |
+| Target | Specification | Measured |
+|---|---|---|
+| sign-off command, every check, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, outline goal open |
+| setup at SS, extracted, 5% OCV | 0 ps | +4.5 ps |
+| hold at SS, TT and FF | 0 ps | +3.4 ps at FF (`ring_in_data[7]`) |
+| port skew, core_clk | at most 58.8 ps | 57.6 ps at SS |
+| clock pin slew at TT | at most 60 ps | 35.6 ps |
+| static IR drop | at most 2% per rail | 1.04% VDD, 0.73% VSS |
+| idle power, standard cells at TT | at most 15% of full load | 9.94% (2.63 of 26.50 mW) |
+| 25%-load power, standard cells at TT | at most 40% of full load | 37.84% (10.03 of 26.50 mW) |
+| flops behind clock gates | at least 92% | 98.38% |
+| SLVT share | at most 25% | 2.2% |
+| scan shift, four-state reset, floorplan | pass | pass; utilization **43.2%** against 52% (open) |
+| outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
+| hand-off views and SDC read-back | pass | pass in func mode; **shift mode open** (16,599 endpoints unconstrained in OpenSTA) |
+| cells | about 50,000 (estimate) | 64,846 after synthesis, 70,447 routed (see the specification, Size) |
+| CI from a clean clone of 175a724 | pass, about 20 minutes | 6 passed, 0 failed |
 
-SRAM power (about 9.7 mW in every run) is an estimate from the macros' typical-only views and is left out of the
-ratios.
+SRAM power is an estimate from the macros' typical-only views and is left out of the ratios.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table with the cases of the plan and of the changes
-after the first route, the reference model and vectors, the frozen RTL, the testbench and unit benches, the
-constraints of both modes, the flow from synthesis through the ECO stage (threshold-voltage swaps, then delay cells
-placed and routed at hold misses) to the GDS, the hand-off views (`make handoff`), the netlist simulations, the power
-and share scripts, `make signoff`, CI with coverage, and sign-off: SIGNOFF PASS on the final database.
+Closed: the two-level clock gating (copies of 32 registers with BUFx6f leaves) meets the power ratios and the clock
+slew limit; every sign-off check passes but the outline goal; the hand-off views include generated SDC read back in
+OpenSTA and a short power report; the review table holds the cases of the new clock structure.
 
 Open:
 
-- 25%-load power (41.45% against 40%). The clock tree and the 1,388 cloned gates cost about 3.8 mW at any load,
-  which also puts idle at 14.34%. Route 3 cloned the gates to at most 32 registers within 40 um and met both power
-  targets (37.24%), but broke the clock pin slew limit (79.4 ps on 258 pins), so the flow went back to route 2's
-  groups (`runs/third_route.rst`). A buffer after each large copy, or a stronger gate, are the candidates.
-- Utilization is 43.4% against the starting 52%, because turned banks have no pin access (`runs/r5_pin_access.rst`).
-- The cell count is about 40% over the estimate.
-- `make signoff` ran end to end from a clean clone of 0ead3a8, but on route 3: it rebuilt synthesis to routing byte
-  for byte as route 2 up to placement, was stopped in the ECO stage, and reran from the ECO stage in the same clone
-  at 787b215. Its command and power checks failed there (clock slew, an ECO net left open, and the pending rows of
-  route 2), which led to commit 2369394. The final database was built by `make gds` in the working build folder,
-  where only the ECO stage onward had new inputs; the whole chain has not run from a clean checkout at 2369394.
+- The outline goal (39,214 against 31,470 um2) and the starting utilization (43.2% against 52%), both set by the
+  upright table banks (`runs/r5_pin_access.rst`).
+- The shift-mode hand-off SDC leaves the registers behind clock gates unconstrained in OpenSTA, since a gate whose SE
+  is held at 1 passes no clock edge there. The sign-off command times them.
+- The release run (`signoff run --release`) was started on route 5 but had not finished when this was written, and
+  further DRC seeds on route 5 did not finish either. Two extra seeds on route 4 passed, and together with the
+  default draw covered 159 of the 405 windows. The energy-per-field causes in `runs/power.rst` are not fixed.
+- Release 1.0 is not tagged.
 
 ## Building and testing
 
@@ -97,7 +78,7 @@ is required.
 | `python3 model/check_model.py`, `python3 model/make_cases.py` | the reference model's checks, and the table and vectors |
 
 Each of the project's own checks runs a self-test that damages its input and must see it fail. `build/` is scratch and
-is never committed.
+is never committed. `make picture` draws `runs/layout.png` (needs ImageMagick).
 
 ## Layout of the repository
 

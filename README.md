@@ -54,9 +54,10 @@ Open:
   upright table banks (`runs/r5_pin_access.rst`).
 - The shift-mode hand-off SDC leaves the registers behind clock gates unconstrained in OpenSTA, since a gate whose SE
   is held at 1 passes no clock edge there. The sign-off command times them.
-- The release run (`signoff run --release`) was started on route 5 but had not finished when this was written, and
-  further DRC seeds on route 5 did not finish either. Two extra seeds on route 4 passed, and together with the
-  default draw covered 159 of the 405 windows. The energy-per-field causes in `runs/power.rst` are not fixed.
+- The release run (`signoff run --release`, `runs/excerpts/signoff_release.txt`) on route 5 ends in SIGNOFF FAIL
+  with 29 checks passed: only the outline goal fails, because a release allows nothing open. One extra DRC seed on
+  route 5 passed, and two on route 4 passed. With the default draw, the route 4 runs covered 159 of the 405 windows.
+  The windows of route 5's seed are not counted yet. The energy-per-field causes in `runs/power.rst` are not fixed.
 - Release 1.0 is not tagged.
 
 ## Building and testing

@@ -218,3 +218,24 @@ changed the design are beside this file.
      - 0 (router); sign-off: port skew 71.8 ps at SS, hold -2.0 ps at FF on ring inputs
      - 15,959
      - ``fourth_route.rst``
+   * - global route 5
+     - 4931c7c
+     - free register groups balanced again on global-route wires (22 buffers), repair (rerun of route 4 from this
+       stage at 175a724)
+     - -25.2
+     - -348
+     - +9.9
+     - 0
+     - 
+     - 
+     - ``fourth_route.rst``
+   * - route 5
+     - 4931c7c
+     - detailed route at 8 threads, ECO with a 15 ps hold margin on input-port paths, GDS, sign-off in both modes
+     - +4.5
+     - 0
+     - +5.0 (flow); +3.4 (sign-off)
+     - 0
+     - 0 (router); sign-off: every check but the outline goal
+     - 
+     - ``fourth_route.rst``

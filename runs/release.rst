@@ -1,0 +1,133 @@
+Release rebuild
+===============
+
+``make signoff`` in a clean clone of commit 0dde4e1 (flow and RTL as in 175a724, RTL frozen at 4931c7c), with the
+build folder empty, on 2026-12-22 on a 15-core machine: every stage to the GDS, the ECO, the ``signoff`` command with
+every check in both modes, the project's own checks and ``make handoff``. It ended with exit status 0 after 283.6
+minutes (1,260 minutes of CPU). The run repeats route 5 (``fourth_route.rst``): the same 22 free-group buffers and
+390 hold buffers at global route, the same 21,790 first-pass routing violations, the same 141 SLVT swaps and 64
+delay cells in the ECO, and the same sign-off figures.
+
+Stages
+------
+
+Times are the ends of each stage's output, from the start at 14:31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Minutes
+     - Result
+   * - synthesis and floorplan
+     - 14:35
+     - 4
+     - 64,846 cells after synthesis
+   * - placement, scan stitching
+     - 14:56
+     - 20
+     - 8 chains
+   * - clock tree
+     - 15:12
+     - 16
+     - two-level gating, 651 gate copies
+   * - global route and repair
+     - 15:52
+     - 41
+     - 22 free-group buffers; 390 hold buffers
+   * - detailed route (8 threads)
+     - 17:09
+     - 77
+     - 0 violations after 69.5 minutes of routing, peak 28.9 GB; 15,962 um2 of cells
+   * - ECO (8 threads)
+     - 17:56
+     - 47
+     - setup -7.7 ps, 141 SLVT swaps to +4.5 ps; 64 delay cells, 55 of them on input-port paths
+   * - fill and GDS
+     - 17:59
+     - 3
+     - 
+   * - ``signoff`` command, 8 threads
+     - 18:24
+     - 26
+     - SIGNOFF OPEN, 28 passed, outline goal open
+   * - scan shift, four-state, floorplan, power, shares
+     - 18:51
+     - 26
+     - all pass; utilization open as listed
+   * - hand-off views, SDC read-back, power report
+     - 19:15
+     - 24
+     - pass; shift-mode SDC open as listed
+
+Detailed routing took 69.5 minutes here against 35.4 for the same database in the run of route 5, on another
+machine of the same kind.
+
+Sign-off
+--------
+
+``excerpts/signoff_rebuild.txt`` holds the command's lines. Its verdict::
+
+   SIGNOFF OPEN npe_slice (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check had nothing to compare in the clone, which had no locked limits beside it; CI compares them in the
+checkout. The drc check ran on 81 of the 405 windows of the die (see ``drc_coverage.rst`` for the other draws).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release rebuild
+   * - setup at SS, extracted, 5% OCV
+     - 0 ps
+     - +4.5 ps
+   * - hold at SS, TT and FF
+     - 0 ps
+     - +3.4 ps
+   * - die area (goal)
+     - at most 31,470 um2
+     - 39,214 um2 (open)
+   * - cell area (sign-off figure)
+     - 
+     - 10,067 um2
+   * - full-load power at TT, sign-off figure with the SRAM estimate
+     - 
+     - 21.95 mW
+   * - timed endpoints
+     - 
+     - 40,122
+   * - cells after synthesis
+     - about 50,000 (estimate)
+     - 64,846
+
+The project's checks on the same database (``build/signoff-full/*.log``):
+
+* scan shift through every chain, four-state reset: pass.
+* floorplan: pass but utilization, open in ``signoff/pending``: 43.2% (cells 10,197 um2, macros 5,770 um2, core
+  36,938 um2); eight chains, six of 1,277 flops, one of 1,278 and one of 446; 9,386 scan flops, 651 clock gates.
+* power at TT from the bench's activity with the routed SPEF: idle 2.634 mW, 25% load 10.028 mW, full load 26.499
+  mW of standard cells, so 9.94% and 37.84% against 15% and 40%; SRAMs 9.67 mW, an estimate.
+* shares: 9,234 of 9,386 flops gated (98.38%), 1,564 of 70,447 cells SLVT (2.22%).
+* IR drop (sign-off report): VDD 1.04% (7.27 mV), VSS 0.73% (5.08 mV).
+* hand-off: views written and checked; SDC read-back 0 failures in both modes at both corners; in shift mode 16,599
+  register endpoints are unconstrained in OpenSTA, in the flow's own session too (open in ``signoff/pending``).
+
+Hand-off views
+--------------
+
+``build/handoff/manifest.txt`` of the run (file, bytes, sha256), from ``build/flow/6_final.odb`` with sha256
+7b53b6760b221793bffc0e1f96db3fa2fe98047604cd4264fda0a5c64e323b32::
+
+   npe_slice.lef                 68988  93337e71f934e264074d6080c93b4a8723e0932f990b88ac743a2f5be50a14f4
+   npe_slice.v                 9265378  0cee634d17ab93cd07b231a14fc6d50334858ef8030aa6555da08c489dcb2703
+   npe_slice_pg.v             11378950  9b17a7ab9bb5cb6efb9962015b67d3e9f931801d11737e24855fa4a4856de43c
+   npe_slice.gds             103927844  48d7bf24408c9ca5c7b8d92603f734d8440d3806dcd897f9b79d66b6b7daecb5
+   npe_slice_func.sdc             6632  401c6f662f9713d40cde2dd0715f0ff3f77464fa9013e2340aa1e48380cfe48d
+   npe_slice_shift.sdc            6293  51a683552c79d7a1701e7228aac06143b1df9d3a0f8e1142aeaa8bbdbef6ad46
+   npe_slice_slow.lib           302269  a3848c59fb363fa5463cf16c64bd627cf0f19d1c1f15bc0e5824b2aa314e99dc
+   npe_slice_slow.spef       121183850  19fe798cbf3021671214ea2d6ae4cddd315dd134e13c8e7ee70470a9077455ce
+   npe_slice_fast.lib           301844  9896e07cfe3603e745cd3f4d62ce7d15ccf51ea9109817b91ef6b750309c6c2f
+   npe_slice_fast.spef       121183850  146449ee72b5317dd70cf08dfdf373d5eb37ff11b17fa0c6bc93ce313daa9304
+   npe_slice_power.rst            3381  89e62ac5933d0e5c1af33e1d69e59ea8974e57419b98fd42d6c4c511d4e33bff

@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Which 10-um windows of the die the sign-off command's drc runs checked.
+
+The drc check of the sign-off command cuts each window it checks out of the GDS into a file of its own
+(window*.gds in the run's drc folder). This script reads those files, finds for each one the grid window of the
+die that it was cut from, and prints the windows that the given runs checked together, as a map and a list.
+
+The die is cut into as many columns and rows as 10-um windows need (442.8 by 88.56 um gives 45 by 9 windows of
+9.84 um). The window of a file is the grid window whose box, grown by 0.6 um, wholly contains the most of its
+shapes: a cut window also holds shapes that cross its edge, so its bounding box is not the window itself.
+
+Usage: DRC_WINDOWS_JOBS=4 $PYTHON_EXE scripts/drc_windows.py DIE_WIDTH DIE_HEIGHT RUN_FOLDER [RUN_FOLDER ...]
+It fails when a folder has no window files, a file cannot be read or holds no shapes, or no square contains
+most of a file's shapes.
+"""
+
+import glob
+import math
+import multiprocessing
+import os
+import sys
+
+import klayout.db as db
+
+WINDOW = 10.0
+GROW = 0.6
+
+
+class Miss(Exception):
+    pass
+
+
+def fail(message):
+    print(f"drc_windows: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def shapes_of(path):
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise Miss(f"{path}: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise Miss(f"{path}: {len(tops)} top cells")
+    shapes = db.Region()
+    shapes.merged_semantics = False
+    for layer in layout.layer_indexes():
+        shapes.insert(db.Region(tops[0].begin_shapes_rec(layer)))
+    if shapes.is_empty():
+        raise Miss(f"{path}: no shapes")
+    return layout.dbu, shapes
+
+
+def window_of(path, columns, rows, pitch_x, pitch_y):
+    dbu, shapes = shapes_of(path)
+    total = shapes.count()
+    box = shapes.bbox().to_dtype(dbu)
+    best, best_count = None, 0
+    for column in range(max(0, int(box.left // pitch_x) - 1), min(columns, int(box.right // pitch_x) + 2)):
+        for row in range(max(0, int(box.bottom // pitch_y) - 1), min(rows, int(box.top // pitch_y) + 2)):
+            square = db.DBox(column * pitch_x - GROW, row * pitch_y - GROW,
+                             (column + 1) * pitch_x + GROW, (row + 1) * pitch_y + GROW)
+            count = shapes.inside(db.Region(square.to_itype(dbu))).count()
+            if count > best_count:
+                best, best_count = (column, row), count
+    if best is None or 2 * best_count <= total:
+        raise Miss(f"{path}: no window square contains most of its {total} shapes (best {best_count})")
+    return best
+
+
+def main():
+    if len(sys.argv) < 4:
+        fail(__doc__.strip().splitlines()[-3])
+    width, height = float(sys.argv[1]), float(sys.argv[2])
+    columns, rows = math.ceil(width / WINDOW - 1e-9), math.ceil(height / WINDOW - 1e-9)
+    pitch_x, pitch_y = width / columns, height / rows
+    covered = {}
+    for folder in sys.argv[3:]:
+        files = sorted(glob.glob(os.path.join(folder, "**", "window*.gds"), recursive=True))
+        if not files:
+            fail(f"{folder}: no window*.gds files")
+        try:
+            with multiprocessing.Pool(int(os.environ.get("DRC_WINDOWS_JOBS", "4"))) as pool:
+                windows = set(pool.starmap(window_of, [(path, columns, rows, pitch_x, pitch_y) for path in files]))
+        except Miss as miss:
+            fail(str(miss))
+        if len(windows) != len(files):
+            fail(f"{folder}: {len(files)} files give {len(windows)} distinct windows")
+        print(f"{folder}: {len(files)} windows")
+        for window in windows:
+            covered.setdefault(window, []).append(folder)
+    print(f"covered {len(covered)} of {columns * rows} windows ({columns} columns of {pitch_x:.2f} um by {rows} rows"
+          f" of {pitch_y:.2f} um)")
+    print("map, north row first (# checked, . not checked):")
+    for row in reversed(range(rows)):
+        print(f"  y {row * pitch_y:6.2f} " + "".join("#" if (column, row) in covered else "."
+                                                     for column in range(columns)))
+    print("not checked, by row (columns counted from 0 at the west edge):")
+    for row in range(rows):
+        missing = [column for column in range(columns) if (column, row) not in covered]
+        print(f"  row {row}: {len(missing)} of {columns}: " + " ".join(str(column) for column in missing))
+
+
+if __name__ == "__main__":
+    main()

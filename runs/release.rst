@@ -86,6 +86,12 @@ checkout. The drc check ran on 81 of the 405 windows of the die (see ``drc_cover
    * - hold at SS, TT and FF
      - 0 ps
      - +3.4 ps
+   * - port skew, core_clk at SS
+     - at most 58.8 ps
+     - 57.6 ps (0 of 375 port registers over)
+   * - clock pin slew at TT
+     - at most 60 ps
+     - 35.6 ps
    * - die area (goal)
      - at most 31,470 um2
      - 39,214 um2 (open)

@@ -10,23 +10,28 @@ the chip carries eight.
 ![Routed slice, 442.80 x 88.56 um: front end under the north input pins, the three upright table banks, the scaler and
 multiplier, and the exception queue macro in the north-east corner](runs/layout.png)
 
-The picture is the routed database of route 5 (flow of commit 175a724 on the RTL frozen at 4931c7c).
-The slice is **not signed off**. The machine's `signoff` command, with every check in both modes and `--record`,
-ends in SIGNOFF OPEN on that database: 28 checks passed, and the only failure is the outline goal, which stands in
-`signoff/pending` (`runs/excerpts/signoff_final.txt`). Two project checks are open as listed: the starting
-utilization and the shift-mode hand-off SDC in OpenSTA.
+This is **release 1.0**, and the slice is **not signed off**. The figures below come from one run: `make signoff`
+in a clean clone of commit 0dde4e1 with an empty build folder, which rebuilt every stage to the GDS, ran the
+`signoff` command with every check in both modes, the project's own checks and `make handoff`, and passed end to
+end in 283.6 minutes (`runs/release.rst`). Its database repeats route 5 (flow of 175a724, RTL frozen at 4931c7c),
+which the picture shows. The commits after 0dde4e1 up to the release change only records, the DRC window script and
+the text of `signoff/pending`, none of them an input of the flow.
+
+The `signoff` command ends in SIGNOFF OPEN on that database: 28 checks passed, and the only failure is the outline
+goal, which stands in `signoff/pending` (`runs/excerpts/signoff_rebuild.txt`). With `--release`, which allows
+nothing open, it ends in SIGNOFF FAIL on the same goal (`runs/release.rst`). Two project checks are open as listed:
+the starting utilization and the shift-mode hand-off SDC in OpenSTA.
 
 ## Targets and results
 
-Figures come from route 5 (commit 175a724, `runs/fourth_route.rst`): `make signoff` in a clone that had run it end
-to end from an empty build folder at f701baa (route 4, 146 minutes), rerun from the global-route stage (125
-minutes). Sign-off figures are from the `signoff` command; the others from the project's scripts.
+Sign-off figures are from the `signoff` command, the others from the project's scripts, all on the release rebuild
+of 0dde4e1.
 
 | Target | Specification | Measured |
 |---|---|---|
 | sign-off command, every check, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, outline goal open |
 | setup at SS, extracted, 5% OCV | 0 ps | +4.5 ps |
-| hold at SS, TT and FF | 0 ps | +3.4 ps at FF (`ring_in_data[7]`) |
+| hold at SS, TT and FF | 0 ps | +3.4 ps at FF |
 | port skew, core_clk | at most 58.8 ps | 57.6 ps at SS |
 | clock pin slew at TT | at most 60 ps | 35.6 ps |
 | static IR drop | at most 2% per rail | 1.04% VDD, 0.73% VSS |
@@ -38,27 +43,28 @@ minutes). Sign-off figures are from the `signoff` command; the others from the p
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in func mode; **shift mode open** (16,599 endpoints unconstrained in OpenSTA) |
 | cells | about 50,000 (estimate) | 64,846 after synthesis, 70,447 routed (see the specification, Size) |
-| CI from a clean clone of 175a724 | pass, about 20 minutes | 6 passed, 0 failed |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 22.3 minutes beside the release rebuild (0dde4e1) |
 
-SRAM power is an estimate from the macros' typical-only views and is left out of the ratios.
+SRAM power is an estimate
+from the macros' typical-only views and is left out of the ratios.
 
 ## What is closed and what is open
 
 Closed: the two-level clock gating (copies of 32 registers with BUFx6f leaves) meets the power ratios and the clock
-slew limit; every sign-off check passes but the outline goal; the hand-off views include generated SDC read back in
-OpenSTA and a short power report; the review table holds the cases of the new clock structure.
+slew limit; every sign-off check passes but the outline goal; `make signoff` rebuilds every result and the hand-off
+views from a clean clone; the hand-off views include generated SDC read back in OpenSTA and a short power report;
+the review table holds the cases of the new clock structure.
 
 Open:
 
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.2% against 52%), both set by the
-  upright table banks (`runs/r5_pin_access.rst`).
+  upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal.
 - The shift-mode hand-off SDC leaves the registers behind clock gates unconstrained in OpenSTA, since a gate whose SE
   is held at 1 passes no clock edge there. The sign-off command times them.
-- The release run (`signoff run --release`, `runs/excerpts/signoff_release.txt`) on route 5 ends in SIGNOFF FAIL
-  with 29 checks passed: only the outline goal fails, because a release allows nothing open. One extra DRC seed on
-  route 5 passed, and two on route 4 passed. With the default draw, the route 4 runs covered 159 of the 405 windows.
-  The windows of route 5's seed are not counted yet. The energy-per-field causes in `runs/power.rst` are not fixed.
-- Release 1.0 is not tagged.
+- DRC coverage: the drc check runs the deck on a draw of 81 of the 405 windows; the draws of the release database
+  and which windows they left unchecked are in `runs/drc_coverage.rst`.
+- Port skew passes with 1.2 ps to spare.
+- The energy-per-field causes in `runs/power.rst` are not fixed (RTL frozen).
 
 ## Building and testing
 

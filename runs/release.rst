@@ -120,6 +120,17 @@ The project's checks on the same database (``build/signoff-full/*.log``):
 * hand-off: views written and checked; SDC read-back 0 failures in both modes at both corners; in shift mode 16,599
   register endpoints are unconstrained in OpenSTA, in the flow's own session too (open in ``signoff/pending``).
 
+Release run
+-----------
+
+``signoff run signoff/npe_slice.toml --release -j 6`` on the same database, in the clone, took 41 minutes
+(``excerpts/signoff_release.txt``)::
+
+   SIGNOFF FAIL npe_slice (not signed off): 28 passed; failed: goals; not applicable: lock, antenna, rebuilt, levels, faults
+
+A release allows nothing open, so the outline goal, open in ``signoff/pending``, fails it. Every other check
+passed, drc on its own draw of 81 windows among them.
+
 Hand-off views
 --------------
 

@@ -58,7 +58,7 @@ the review table holds the cases of the new clock structure.
 Open:
 
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.2% against 52%), both set by the
-  upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal.
+  upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal (`runs/excerpts/signoff_release.txt`).
 - The shift-mode hand-off SDC leaves the registers behind clock gates unconstrained in OpenSTA, since a gate whose SE
   is held at 1 passes no clock edge there. The sign-off command times them.
 - DRC coverage: the drc check runs the deck on a draw of 81 of the 405 windows; the draws of the release database

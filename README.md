@@ -61,7 +61,7 @@ Open:
   upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal (`runs/excerpts/signoff_release.txt`).
 - The shift-mode hand-off SDC leaves the registers behind clock gates unconstrained in OpenSTA, since a gate whose SE
   is held at 1 passes no clock edge there. The sign-off command times them.
-- DRC coverage: the drc check runs the deck on a draw of 81 of the 405 windows; the draws of the release database
+- DRC coverage: the drc check runs the deck on a draw of 81 of the 405 windows; the eight draws of the release database (233 of 405 windows)
   and which windows they left unchecked are in `runs/drc_coverage.rst`.
 - Port skew passes with 1.2 ps to spare.
 - The energy-per-field causes in `runs/power.rst` are not fixed (RTL frozen).

@@ -75,12 +75,25 @@ proc port_names {ports} {
   return [lsort -unique $written]
 }
 
-# Braces only where a name needs them, and none inside the list
+# Braces only where a name needs them, and none inside the list. A list longer than a few lines (the scan flops'
+# SE pins in shift mode) is broken between names inside its braces.
 proc name_list {names} {
   set text [join $names]
   if {[regexp {[{}\\\s"]} [join $names {}]]} { return [list $names] }
   if {[regexp {^[\w/.]+$} $text]} { return $text }
-  return "{$text}"
+  if {[string length $text] <= 400} { return "{$text}" }
+  set lines {}
+  set line ""
+  foreach name $names {
+    if {$line ne "" && [string length "$line $name"] > 100} {
+      lappend lines $line
+      set line $name
+    } else {
+      set line [string trimleft "$line $name"]
+    }
+  }
+  lappend lines $line
+  return "{[join $lines "\n        "]}"
 }
 
 proc object_name {object type} {

@@ -27,7 +27,9 @@ HANDOFF_POWER_REPORT := $(HANDOFF_DIR)/npe_slice_power.rst
 # SDC read-back: every mode at every corner, and the self-test's damages
 HANDOFF_READBACKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_FLOW_SLACK := $(HANDOFF_READBACKS:%=$(HANDOFF_WORK)/sdc/flow_%.txt)
-HANDOFF_DAMAGES := budget port bound
+HANDOFF_DAMAGES := budget port bound gate
+# The gate damage is made to the shift SDC, the others to the functional one.
+damage_mode = $(if $(filter gate,$(1)),shift,func)
 HANDOFF_STA = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)/sdc \
 	sta -no_init -exit -threads 1
 HANDOFF_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(HANDOFF_THREADS) -O
@@ -71,12 +73,13 @@ $(HANDOFF_READBACKS:%=handoff_readback_%): handoff_readback_%: $(HANDOFF_WORK)/s
 	  $(HANDOFF_STA) flow/handoff/readback.tcl > $(HANDOFF_WORK)/logs/sdc_readback_$*.log 2>&1; \
 	status=$$?; cat $(HANDOFF_WORK)/logs/sdc_readback_$*.log; exit $$status
 
-# The self-test damages a copy of the functional SDC and passes only when the read-back fails on the damage.
-$(HANDOFF_DAMAGES:%=handoff_self_test_%): handoff_self_test_%: $(HANDOFF_WORK)/sdc/flow_func_slow.txt $(HANDOFF_VIEWS) \
-    flow/handoff/readback.tcl flow/handoff/slack.tcl
+# The self-test damages a copy of an SDC and passes only when the read-back fails on the damage.
+$(HANDOFF_DAMAGES:%=handoff_self_test_%): handoff_self_test_%: $(HANDOFF_WORK)/sdc/flow_func_slow.txt \
+    $(HANDOFF_WORK)/sdc/flow_shift_slow.txt $(HANDOFF_VIEWS) flow/handoff/readback.tcl flow/handoff/slack.tcl
 	mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/sdc
-	HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_DAMAGE=$* \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/npe_slice_func.sdc HANDOFF_FIGURES=$< \
+	HANDOFF_MODE=$(call damage_mode,$*) HANDOFF_CORNER=slow HANDOFF_DAMAGE=$* \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/npe_slice_$(call damage_mode,$*).sdc \
+	  HANDOFF_FIGURES=$(HANDOFF_WORK)/sdc/flow_$(call damage_mode,$*)_slow.txt \
 	  $(HANDOFF_STA) flow/handoff/readback.tcl > $(HANDOFF_WORK)/logs/sdc_self_test_$*.log 2>&1; \
 	status=$$?; cat $(HANDOFF_WORK)/logs/sdc_self_test_$*.log; exit $$status
 

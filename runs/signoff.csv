@@ -12,8 +12,8 @@ npe_slice,bench_workload_start_ns,8633
 npe_slice,cell_area_um2,10066.8
 npe_slice,core_area_um2,36937.6
 npe_slice,die_area_um2,39214.4
-npe_slice,excepted_endpoints,1612
-npe_slice,exceptions,16
+npe_slice,excepted_endpoints,3064
+npe_slice,exceptions,18
 npe_slice,hold_slack_ns,0.00344
 npe_slice,max_delays_ns,11.176
 npe_slice,period_ns,1.176
@@ -21,5 +21,5 @@ npe_slice,power_mw,21.9456
 npe_slice,setup_slack_ns,0.004455
 npe_slice,sustained_excess_cycles,-2
 npe_slice,synth_cells,64846
-npe_slice,timed_endpoints,40122
+npe_slice,timed_endpoints,40848
 npe_slice,wire_length_um,519784

@@ -45,12 +45,19 @@ if {[info exists ::env(HANDOFF_DAMAGE)]} {
     set pattern {^set_max_delay .*-from \[get_ports core_rst_n\] .*$}
     set replacement {}
     set expected 1
+  } elseif {$damage eq "gate"} {
+    # shift mode: scan_en held high at the port again, in place of the case on the scan flops' SE pins, which runs
+    # over many lines
+    set commands [list [join $commands \n]]
+    set pattern {set_case_analysis 1 \[get_pins \{[^\}]*\}\]}
+    set replacement {set_case_analysis 1 [get_ports scan_en]}
+    set expected 1
   } else {
     error "unknown damage $damage"
   }
   set changed 0
   set commands [lmap command $commands {
-    incr changed [regsub $pattern $command $replacement command]
+    incr changed [regsub -all $pattern $command $replacement command]
     set command
   }]
   if {$changed != $expected} { error "damage $damage: $changed commands changed in $sdc, $expected expected" }
@@ -154,8 +161,8 @@ puts "  [dict size $ports] ports compared one by one, $unmatched differ in havin
 # self-test
 # A damaged SDC must fail on what the damage touched: a group, a port or an endpoint.
 if {[info exists damage]} {
-  set pattern [dict get {budget {^group output stream:} port {^port in_tvalid:} bound {^endpoint \S+ is unconstrained$}} \
-    $damage]
+  set pattern [dict get {budget {^group output stream:} port {^port in_tvalid:} bound {^endpoint \S+ is unconstrained$}
+    gate {^endpoint \S+ is unconstrained$}} $damage]
   set seen [lsearch -inline -regexp $failures $pattern]
   if {$seen eq ""} {
     puts "FAIL self-test $damage: the read-back of $sdc does not fail on $pattern ([llength $failures] failures)"
@@ -163,26 +170,6 @@ if {[info exists damage]} {
   }
   puts "self-test $damage: the read-back fails as it must, on $seen ([llength $failures] failures)"
   exit 0
-}
-
-# listed miss
-# In shift mode OpenSTA passes no clock edge through a gate whose SE is held at 1, so the registers behind the gates
-# are unconstrained here and in the flow's own session alike. While signoff/pending lists handoff_sdc_shift, only
-# those endpoints are taken as open. A listed row with nothing under it fails.
-set listed 0
-if {[file exists signoff/pending]} {
-  set file [open signoff/pending]
-  set listed [regexp -line {^handoff_sdc_shift\s} [read $file]]
-  close $file
-}
-if {$listed && $mode eq "shift"} {
-  set open [lsearch -all -inline -regexp $failures {in the flow's own session too$}]
-  set failures [lsearch -all -inline -not -regexp $failures {in the flow's own session too$}]
-  if {[llength $open]} {
-    puts "OPEN [llength $open] endpoints unconstrained in the flow's own session too (listed in signoff/pending)"
-  } else {
-    lappend failures "signoff/pending lists handoff_sdc_shift, but no endpoint is unconstrained: remove the row"
-  }
 }
 
 foreach failure [lrange $failures 0 39] { puts "FAIL $failure" }

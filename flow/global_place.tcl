@@ -28,10 +28,13 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 
 # global placement
-# Signals stay on M2 to M7, so the routability estimate counts no M8 or M9 track.
+# Signals stay on M2 to M7, so the routability estimate counts no M8 or M9 track. The flow's placement stage
+# (flow/place.tcl) is timing-driven; this one is not, since none of the checks below depends on timing, and the
+# timing-driven mode took most of CI: 15.7 of 22.3 minutes at 4 threads in the CI run of 0dde4e1, and about 24 of
+# 32.7 at 8 threads in that of 02198b1. Without it, global placement of the floorplan of 02198b1 took 98 s at 4.
 set_routing_layers -signal M2-M7 -clock M4-M7
 buffer_ports -inputs -outputs
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -routability_driven -density 0.60
 global_connect
 
 # unconstrained endpoints

@@ -7,11 +7,9 @@ CI_LOGS := $(CI_BUILD)/logs
 
 # threads
 # ci runs three lanes side by side: the model and unit tests (Verilator takes up to 3), the sign-off front checks,
-# and the flow with its checks. Together they stay within 15. The flow lane is the longest (in the CI run from a
-# clean clone of 0dde4e1, global placement took 15.7 of its 20 minutes at 4 threads), so it takes 8, and the
-# sign-off front checks, done within minutes, take 4.
-CI_FLOW_THREADS ?= 8
-CI_SIGNOFF_THREADS ?= 4
+# and the flow with its checks. Together they stay within 15.
+CI_FLOW_THREADS ?= 4
+CI_SIGNOFF_THREADS ?= 8
 
 CI_OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CI_BUILD) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit -threads $(CI_FLOW_THREADS)

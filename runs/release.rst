@@ -118,7 +118,8 @@ The project's checks on the same database (``build/signoff-full/*.log``):
 * shares: 9,234 of 9,386 flops gated (98.38%), 1,564 of 70,447 cells SLVT (2.22%).
 * IR drop (sign-off report): VDD 1.04% (7.27 mV), VSS 0.73% (5.08 mV).
 * hand-off: views written and checked; SDC read-back 0 failures in both modes at both corners; in shift mode 16,599
-  register endpoints are unconstrained in OpenSTA, in the flow's own session too (open in ``signoff/pending``).
+  register endpoints were unconstrained in OpenSTA, in the flow's own session too (then open in ``signoff/pending``;
+  closed at 02198b1, below).
 
 Release run
 -----------
@@ -131,20 +132,45 @@ Release run
 A release allows nothing open, so the outline goal, open in ``signoff/pending``, fails it. Every other check
 passed, drc on its own draw of 81 windows among them.
 
+Sign-off at 02198b1
+-------------------
+
+The shift-mode SDC and the hand-off scripts changed after 0dde4e1 (commits b9880b9 and 02198b1): the shift SDC
+holds ``scan_en`` high on the scan flops' SE pins instead of the port, and bounds it as a static input to the clock
+gates' SE pins, because OpenSTA passes no clock edge through a gate whose SE is held constant. None of these files
+is an input of the flow. ``make signoff`` in the same clone, checked out at 02198b1, on 2026-12-22 from 22:57: make
+found the input hashes of every flow stage unchanged and rebuilt no stage, then ran the ``signoff`` command (29
+minutes at 8 threads), the project's checks and ``make handoff``, and ended with exit status 0 after
+57.7 minutes.
+
+``excerpts/signoff_02198b1.txt`` holds the command's lines::
+
+   SIGNOFF OPEN npe_slice (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every figure of the table above is the same, but the timed endpoints: 40,848 against 40,122, since the gates' SE
+pins are now timed in shift mode. The record check passed against ``signoff.csv``, which the run with ``--record``
+at b9880b9 on the same database wrote (SIGNOFF OPEN, 28 passed, lock passing in the checkout). The project's checks
+gave the figures listed above again (power, shares, floorplan, scan shift, four-state). The hand-off SDC read-back
+found no unconstrained endpoint in either mode at SS and FF (16,599 in shift mode before), every port group and
+path group within 1 ps of the flow's own session, and the self-test's four damages failed as they must; the new
+one, ``scan_en`` held at the port again in the shift SDC, left 16,876 endpoints unconstrained.
+
 Hand-off views
 --------------
 
-``build/handoff/manifest.txt`` of the run (file, bytes, sha256), from ``build/flow/6_final.odb`` with sha256
-7b53b6760b221793bffc0e1f96db3fa2fe98047604cd4264fda0a5c64e323b32::
+``build/handoff/manifest.txt`` of the run at 02198b1 (file, bytes, sha256), from ``build/flow/6_final.odb`` with
+sha256 7b53b6760b221793bffc0e1f96db3fa2fe98047604cd4264fda0a5c64e323b32. Against the manifest of the rebuild at
+0dde4e1, only ``npe_slice_shift.sdc`` (generated from the new shift SDC, 6,293 bytes before) and
+``npe_slice_power.rst`` (which names the commit) changed::
 
    npe_slice.lef                 68988  93337e71f934e264074d6080c93b4a8723e0932f990b88ac743a2f5be50a14f4
    npe_slice.v                 9265378  0cee634d17ab93cd07b231a14fc6d50334858ef8030aa6555da08c489dcb2703
    npe_slice_pg.v             11378950  9b17a7ab9bb5cb6efb9962015b67d3e9f931801d11737e24855fa4a4856de43c
    npe_slice.gds             103927844  48d7bf24408c9ca5c7b8d92603f734d8440d3806dcd897f9b79d66b6b7daecb5
    npe_slice_func.sdc             6632  401c6f662f9713d40cde2dd0715f0ff3f77464fa9013e2340aa1e48380cfe48d
-   npe_slice_shift.sdc            6293  51a683552c79d7a1701e7228aac06143b1df9d3a0f8e1142aeaa8bbdbef6ad46
+   npe_slice_shift.sdc          536053  fcb713cb74f32863ab4c7326dcc0b847b63c2f70fdf79a72f2b1680ad73c1b6f
    npe_slice_slow.lib           302269  a3848c59fb363fa5463cf16c64bd627cf0f19d1c1f15bc0e5824b2aa314e99dc
    npe_slice_slow.spef       121183850  19fe798cbf3021671214ea2d6ae4cddd315dd134e13c8e7ee70470a9077455ce
    npe_slice_fast.lib           301844  9896e07cfe3603e745cd3f4d62ce7d15ccf51ea9109817b91ef6b750309c6c2f
    npe_slice_fast.spef       121183850  146449ee72b5317dd70cf08dfdf373d5eb37ff11b17fa0c6bc93ce313daa9304
-   npe_slice_power.rst            3381  89e62ac5933d0e5c1af33e1d69e59ea8974e57419b98fd42d6c4c511d4e33bff
+   npe_slice_power.rst            3381  039a3fa0c64955702d2f68960ebf81a9eb14ac26d6bbebbb5a6eff6542cc95ae

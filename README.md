@@ -10,22 +10,24 @@ the chip carries eight.
 ![Routed slice, 442.80 x 88.56 um: front end under the north input pins, the three upright table banks, the scaler and
 multiplier, and the exception queue macro in the north-east corner](runs/layout.png)
 
-This is **release 1.0**, and the slice is **not signed off**. The figures below come from one run: `make signoff`
-in a clean clone of commit 0dde4e1 with an empty build folder, which rebuilt every stage to the GDS, ran the
-`signoff` command with every check in both modes, the project's own checks and `make handoff`, and passed end to
-end in 283.6 minutes (`runs/release.rst`). Its database repeats route 5 (flow of 175a724, RTL frozen at 4931c7c),
-which the picture shows. The commits after 0dde4e1 up to the release change only records, the DRC window script and
-the text of `signoff/pending`, none of them an input of the flow.
+This is **release 1.0**, and the slice is **not signed off**. Its database comes from `make signoff` in a clean
+clone of commit 0dde4e1 with an empty build folder, which rebuilt every stage to the GDS and passed end to end in
+283.6 minutes; that database repeats route 5 (flow of 175a724, RTL frozen at 4931c7c), which the picture shows. The
+figures below come from `make signoff` at commit 02198b1 on that database: make found the inputs of every flow stage
+unchanged and rebuilt none, then ran the `signoff` command with every check in both modes, the project's own checks
+and `make handoff`, and passed in 57.7 minutes (`runs/release.rst`). The commits between 0dde4e1 and 02198b1 change
+the shift-mode SDC, the hand-off scripts and records, none of them an input of the flow; those after 02198b1 change
+only CI's global placement and records.
 
 The `signoff` command ends in SIGNOFF OPEN on that database: 28 checks passed, and the only failure is the outline
-goal, which stands in `signoff/pending` (`runs/excerpts/signoff_rebuild.txt`). With `--release`, which allows
-nothing open, it ends in SIGNOFF FAIL on the same goal (`runs/release.rst`). Two project checks are open as listed:
-the starting utilization and the shift-mode hand-off SDC in OpenSTA.
+goal, which stands in `signoff/pending` (`runs/excerpts/signoff_02198b1.txt`). With `--release`, which allows nothing
+open, it ended in SIGNOFF FAIL on the same goal, on the same database at 0dde4e1 (`runs/excerpts/signoff_release.txt`).
+One project check is open as listed: the starting utilization.
 
 ## Targets and results
 
-Sign-off figures are from the `signoff` command, the others from the project's scripts, all on the release rebuild
-of 0dde4e1.
+Sign-off figures are from the `signoff` command, the others from the project's scripts, all from `make signoff` at
+02198b1 on the database of the release rebuild of 0dde4e1.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -41,9 +43,9 @@ of 0dde4e1.
 | SLVT share | at most 25% | 2.2% |
 | scan shift, four-state reset, floorplan | pass | pass; utilization **43.2%** against 52% (open) |
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
-| hand-off views and SDC read-back | pass | pass in func mode; **shift mode open** (16,599 endpoints unconstrained in OpenSTA) |
+| hand-off views and SDC read-back | pass | pass in both modes: no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,846 after synthesis, 70,447 routed (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 22.3 minutes beside the release rebuild (0dde4e1) |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 12.3 minutes beside a sign-off run (17bdd79) |
 
 SRAM power is an estimate
 from the macros' typical-only views and is left out of the ratios.
@@ -52,15 +54,13 @@ from the macros' typical-only views and is left out of the ratios.
 
 Closed: the two-level clock gating (copies of 32 registers with BUFx6f leaves) meets the power ratios and the clock
 slew limit; every sign-off check passes but the outline goal; `make signoff` rebuilds every result and the hand-off
-views from a clean clone; the hand-off views include generated SDC read back in OpenSTA and a short power report;
-the review table holds the cases of the new clock structure.
+views from a clean clone; the hand-off views include generated SDC, read back in OpenSTA with every endpoint
+constrained in both modes, and a short power report; the review table holds the cases of the new clock structure.
 
 Open:
 
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.2% against 52%), both set by the
   upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal (`runs/excerpts/signoff_release.txt`).
-- The shift-mode hand-off SDC leaves the registers behind clock gates unconstrained in OpenSTA, since a gate whose SE
-  is held at 1 passes no clock edge there. The sign-off command times them.
 - DRC coverage: the drc check runs the deck on a draw of 81 of the 405 windows; the eight draws of the release database (233 of 405 windows)
   and which windows they left unchecked are in `runs/drc_coverage.rst`.
 - Port skew passes with 1.2 ps to spare.
@@ -74,7 +74,7 @@ is required.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, unit benches, sign-off lock, design, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan and scan check, side by side; prints `N passed, N failed` |
+| `make ci` | the test command: model checks, unit benches, sign-off lock, design, bench, coverage and mutants, the flow to global placement (not timing-driven), `signoff --early` and the floorplan and scan check, side by side; prints `N passed, N failed` |
 | `make signoff` | rebuilds the flow to the GDS where inputs changed (from a clean checkout, everything), then runs the `signoff` command and the project's own checks below, each even when an earlier one failed |
 | `make synth` ... `make route`, `make eco`, `make finish`, `make gds` | the flow stages into `build/flow`, each rerun when the content of its inputs changes |
 | `make scan-shift`, `make four-state` | the scan shift simulation through every chain and the four-state reset simulation of the final netlist |

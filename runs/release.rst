@@ -132,6 +132,14 @@ Release run
 A release allows nothing open, so the outline goal, open in ``signoff/pending``, fails it. Every other check
 passed, drc on its own draw of 81 windows among them.
 
+After the shift SDC changed, ``signoff run signoff/npe_slice.toml --release -j 8`` ran again on the same database,
+in the checkout at 17bdd79 (whose sign-off inputs are those of 02198b1), and took 28.7 minutes
+(``excerpts/signoff_release_17bdd79.txt``)::
+
+   SIGNOFF FAIL npe_slice (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+The lock check passed in the checkout, beside the locked limits, and the outline goal alone failed again.
+
 Sign-off at 02198b1
 -------------------
 

@@ -21,7 +21,8 @@ only CI's global placement and records.
 
 The `signoff` command ends in SIGNOFF OPEN on that database: 28 checks passed, and the only failure is the outline
 goal, which stands in `signoff/pending` (`runs/excerpts/signoff_02198b1.txt`). With `--release`, which allows nothing
-open, it ended in SIGNOFF FAIL on the same goal, on the same database at 0dde4e1 (`runs/excerpts/signoff_release.txt`).
+open, it ended in SIGNOFF FAIL on the same goal alone, with 29 checks passed, on the same database at 17bdd79, whose
+sign-off inputs are those of 02198b1 (`runs/excerpts/signoff_release_17bdd79.txt`).
 One project check is open as listed: the starting utilization.
 
 ## Targets and results
@@ -60,7 +61,8 @@ constrained in both modes, and a short power report; the review table holds the 
 Open:
 
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.2% against 52%), both set by the
-  upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal (`runs/excerpts/signoff_release.txt`).
+  upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal
+  (`runs/excerpts/signoff_release_17bdd79.txt`).
 - DRC coverage: the drc check runs the deck on a draw of 81 of the 405 windows; the eight draws of the release database (233 of 405 windows)
   and which windows they left unchecked are in `runs/drc_coverage.rst`.
 - Port skew passes with 1.2 ps to spare.

@@ -63,8 +63,9 @@ Open:
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.2% against 52%), both set by the
   upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal
   (`runs/excerpts/signoff_release_17bdd79.txt`).
-- DRC coverage: the drc check runs the deck on a draw of 81 of the 405 windows; the eight draws of the release database (233 of 405 windows)
-  and which windows they left unchecked are in `runs/drc_coverage.rst`.
+- DRC coverage: the drc check runs the deck on a draw of 81 of the 405 windows; fourteen draws of the release
+  database all passed and checked 254 of the 405 windows; the 151 left unchecked are listed in
+  `runs/drc_coverage.rst`.
 - Port skew passes with 1.2 ps to spare.
 - The energy-per-field causes in `runs/power.rst` are not fixed (RTL frozen).
 

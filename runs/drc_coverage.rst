@@ -38,8 +38,8 @@ holds for the most part; it was seen to fail on a file that is not a GDS). Its o
 The first three draws checked 172 windows, the next three added 48, seeds 6 and 7 added 13, seeds 8 and 9 added 12
 and seeds 10 to 13 added 9, so each further draw adds two or three windows. The draws rarely take the west strip
 (columns 0 to 3, 5 of their 36 windows checked) or the east end (columns 36 to 44, with the exception queue macro in
-rows 5 to 7 of columns 42 and 43), and they never took column 16 and took one window of column 21 and two of column 26,
-which lie on the three table banks. The bank and queue windows hold the macros' pins and the metal over them, which
-the deck saw only where a drawn window reached them. So 151 windows, most of the west strip and of the east end among
-them, were not checked by the deck on this database, and no run here shows them clean. Further seeds were not run:
-the last four added 9 windows together.
+rows 5 to 7 of columns 42 and 43), and they never took column 16 and took one window of column 21 and two of column
+26, which lie on the three table banks. The bank and queue windows hold the macros' pins and the metal over them,
+which the deck saw only where a drawn window reached them. So 151 windows, most of the west strip and of the east
+end among them, were not checked by the deck on this database, and no run here shows them clean. Further seeds were
+not run: the last four added 9 windows together.

@@ -16,8 +16,8 @@ clone of commit 0dde4e1 with an empty build folder, which rebuilt every stage to
 figures below come from `make signoff` at commit 02198b1 on that database: make found the inputs of every flow stage
 unchanged and rebuilt none, then ran the `signoff` command with every check in both modes, the project's own checks
 and `make handoff`, and passed in 57.7 minutes (`runs/release.rst`). The commits between 0dde4e1 and 02198b1 change
-the shift-mode SDC, the hand-off scripts and records, none of them an input of the flow; those after 02198b1 change
-only CI's global placement and records.
+the shift-mode SDC, the hand-off scripts, CI settings, documents and records, none of them an input of the flow;
+those after 02198b1 change only CI's global placement and records.
 
 The `signoff` command ends in SIGNOFF OPEN on that database: 28 checks passed, and the only failure is the outline
 goal, which stands in `signoff/pending` (`runs/excerpts/signoff_02198b1.txt`). With `--release`, which allows nothing
@@ -46,7 +46,7 @@ Sign-off figures are from the `signoff` command, the others from the project's s
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes: no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,846 after synthesis, 70,447 routed (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 12.3 minutes beside a sign-off run (17bdd79) |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 11.3 minutes on an otherwise idle machine (3df8cfc) |
 
 SRAM power is an estimate
 from the macros' typical-only views and is left out of the ratios.

@@ -12,9 +12,9 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_THREADS ?= 2
 
-HANDOFF_OPENROAD = FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_GDS=$(HANDOFF_GDS) \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -exit -threads $(HANDOFF_THREADS)
+HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_GDS=$(HANDOFF_GDS) \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_THREADS=$(HANDOFF_THREADS) QT_QPA_PLATFORM=offscreen
+HANDOFF_OPENROAD = $(HANDOFF_ENV) openroad -no_init -exit -threads $(HANDOFF_THREADS)
 
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
@@ -101,12 +101,14 @@ power-report:
 
 # checks and manifest
 # The checks run on every call, so a view that went missing or empty since the last run fails the target. The
-# read-back and its self-test run even when an earlier check failed, and the manifest is written only when all pass.
+# checks' self-test, the read-back and its self-test run even when an earlier check failed, and the manifest is
+# written only when all pass.
 handoff: $(HANDOFF_VIEWS) power-report
 	mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/sdc
 	rm -f $(HANDOFF_DIR)/manifest.txt
 	status=0; \
 	$(HANDOFF_OPENROAD) flow/handoff/check.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/check.log || status=1; \
+	$(HANDOFF_ENV) bash flow/handoff/check_self_test.sh || status=1; \
 	$(HANDOFF_SUBMAKE) $(HANDOFF_READBACKS:%=handoff_readback_%) || status=1; \
 	$(HANDOFF_SUBMAKE) $(HANDOFF_DAMAGES:%=handoff_self_test_%) || status=1; \
 	exit $$status

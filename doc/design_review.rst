@@ -130,47 +130,47 @@ covers it. Bench runs are named by their ``+test`` argument.
        copies had 2.7 ps (setup) and 1.4 ps (hold) to spare at the tree.
      - medium
      - None in the RTL. The specification gives the loss, and the enable paths stay in the timing runs.
-     - sign-off ``timing`` in both modes on the final database
+     - sign-off ``slack`` in both modes on the final database
    * - C6
      - A copy whose registers all fit one leaf reaches them about 12 ps before the mean, while one with six leaves
        reaches them 15 ps after it, so neighbouring gated groups see 27 ps of skew and need more hold buffers.
      - medium
      - The tree stage buffers every copy whose registers arrive more than 12 ps before the mean ahead of its clock pin,
        against a mean taken once.
-     - clock tree stage log (buffers ahead of copy groups), sign-off ``timing`` and ``skew``
+     - clock tree stage log (buffers ahead of copy groups), sign-off ``slack`` and ``clocks`` (port skew)
    * - C7
      - The SRAM clock pins hang on free leaves and are clocked 46 to 54 ps before the register mean.
      - low
      - None. The early SRAM clock eases hold into the SRAMs and setup out of them, both of which bind at the SRAM pins.
-     - sign-off ``timing`` (SRAM pin paths at SS and FF)
+     - sign-off ``slack`` (SRAM pin paths at SS and FF)
    * - C8
      - The last buffer of a free chain, a BUFx4f, drove 16 to 22 registers and reached about 55 ps of clock slew at TT
        against the 60 ps limit.
      - medium
      - Free chains end in a BUFx6f, as the leaves do.
-     - sign-off ``slew``
+     - sign-off ``clocks`` (clock pin slew at TT)
    * - C9
      - Between copies of one gate, hold read -0.7 ps after the tree and +8.8 ps at global route.
      - low
      - None beyond the hold repair and the scripted ECO stage.
-     - sign-off ``timing`` (hold at SS, TT and FF in both modes)
+     - sign-off ``slack`` (hold at SS, TT and FF in both modes)
    * - C10
      - A copy whose SE pin lost ``scan_en`` in cloning would stop its registers' chains in shift mode. The review
        found every copy's SE pin on ``scan_en``, so no fault was shown.
      - none shown
      - None.
-     - ``make scan-shift``; sign-off ``timing`` in shift mode
+     - ``make scan-shift``; sign-off ``slack`` in shift mode
    * - C11
      - Skew between port registers, gated and free, was estimated at 36.6 ps.
      - low
      - None needed, the limit is 58.8 ps.
-     - sign-off ``skew``
+     - sign-off ``clocks`` (port skew)
    * - C12
      - The ECO stage could undo the balancing if it resized clock cells. It swaps only cells on failing data paths to
        their SLVT twins and skips the gates, and its hold cells go on data pins, so no fault was shown.
      - none shown
      - None.
-     - sign-off ``timing`` and ``slew`` on the ECO database
+     - sign-off ``slack`` and ``clocks`` (port skew, clock pin slew) on the ECO database
    * - C13
      - A copy that lost its gate's ENA net would leave its registers clocked on every cycle. Every copy takes its
        gate's ENA and SE nets, and the gated share stayed at 98.38%, so no fault was shown.
@@ -181,4 +181,4 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The specification still described one level of copies of 16 registers.
      - low
      - The clock tree section describes the copies and leaf buffers.
-     - this review
+     - the specification, section Clock tree

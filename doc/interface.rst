@@ -3,8 +3,7 @@ Perham-NPE slice interface
 
 The slice ``npe_slice`` turns ASCII numeric fields into IEEE 754 binary64 values, rounded to nearest even with
 subnormals. Text arrives on an AXI4-Stream from the field splitter, results leave on an AXI4-Stream to the column writer,
-and software loads the power table, reads counters and drains the exception queue over an 8-bit register ring. This
-document gives everything that can be seen at the ports, in enough detail to verify the slice from it.
+and software loads the power table, reads counters and drains the exception queue over an 8-bit register ring.
 
 Ports
 -----

@@ -5,7 +5,7 @@ Perham-NPE is the number parser of a data-center analytics ingest accelerator. E
 from the field splitter, converts each to an IEEE 754 binary64 value rounded to nearest even with subnormals, and hands
 the result to the column writer. The chip carries eight identical slices, each a flat ASAP7 macro ``npe_slice`` with a
 core clock of 0.85 GHz, about 65,000 cells and four SRAMs. What the ports show is specified in the interface document
-(Perham-NPE slice interface). This document describes how the slice is built and why.
+(Perham-NPE slice interface).
 
 Method
 ------
@@ -203,10 +203,11 @@ Size
 ----
 
 The plan estimated about 50,000 cells. With ``SLOT_CHARS`` at 24, the setting nearest that estimate, the frozen RTL
-(commit 4931c7c) synthesizes to 64,850 cells, so the planned size of the slice is about 65,000 cells after synthesis
-and about 70,000 once scan, the clock tree and timing repair are in. The 64 x 64 Booth multiplier with its three
-stages of sideband (about 21,000 cells) and the exact-fraction predictor (about 7,000) account for the difference.
-Both serve the function, so neither is cut, and nothing is added to reach the estimate.
+(commit 4931c7c) synthesizes to 64,846 cells in the release rebuild of commit 0dde4e1 (``runs/release.rst``), so the
+planned size of the slice is about 65,000 cells after synthesis and about 70,000 once scan, the clock tree and timing
+repair are in. The 64 x 64 Booth multiplier with its three stages of sideband (about 21,000 cells) and the
+exact-fraction predictor (about 7,000) account for the difference. Both serve the function, so neither is cut, and
+nothing is added to reach the estimate.
 
 Floorplan
 ---------
@@ -269,12 +270,12 @@ clock pins hang on the leaves of the register tree rather than on a separate mac
 
 So every register is clocked within a few tens of picoseconds of the mean, which is where the port budgets count
 from. A gate's enable loses the copy's and the leaf buffer's delay against its registers, about 67 ps at SS on
-average and up to 95 ps on the slowest branch. The sizes come from two figures. Each copy's clock pin (2.27 fF)
-switches on every cycle whatever the load, so the number of copies sets the power floor: 1,388 copies of 16 registers
-kept the 25%-load power at 41% of full load, and 651 copies of 32 met it at 37%. A copy of 32 that drove its
-registers directly reached 79 ps of clock pin slew at TT against the 60 ps limit, while 16 registers within 20 um on
-one driver of that strength stayed at 38 ps. The leaf buffers take that load behind the gate, where they switch only
-in enabled cycles.
+average and up to 95 ps on the slowest branch. The sizes come from two figures. Each copy's clock pin (2.19 fF at TT
+on ``ICGx5_ASAP7_75t_R``, the cell of every copy) switches on every cycle whatever the load, so the number of copies
+sets the power floor: 1,388 copies of 16 registers kept the 25%-load power at 41% of full load, and 651 copies of 32
+met it at 37%. A copy of 32 that drove its registers directly reached 79 ps of clock pin slew at TT against the 60 ps
+limit, while 16 registers within 20 um on one driver of that strength stayed at 38 ps. The leaf buffers take that
+load behind the gate, where they switch only in enabled cycles.
 
 Power
 -----

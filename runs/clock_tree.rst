@@ -142,5 +142,5 @@ The wider copies cost 10 to 20 ps of spread (17 registers, 15 of them the digit 
 to 70 ps after the mean) and more clock pins over 60 ps with placement wires (18 against 2). They save 1.5 mW at idle
 and 1.7 mW at 25% load. Route 3 took them to the GDS (``third_route.rst``): the power targets passed there (idle
 8.76%, 25% load 37.24%), but sign-off read 79.4 ps of clock pin slew at TT on 258 register pins, against 60 ps, so the
-flow went back to copies of at most 16 registers within 20 um. A buffer after each large copy, or a stronger gate,
-are the candidates for larger groups; that work is open.
+flow went back to copies of at most 16 registers within 20 um. Route 4 then kept the copies of 32 and put BUFx6f
+leaf buffers of 16 registers behind each copy (``fourth_route.rst``).

@@ -158,8 +158,9 @@ What failed and what was not checked
 - Hold misses by 8.2 ps at FF on ``in_tkeep`` into the input stage and in the multiplier's stage 2, and 13 pins
   exceed the 320 ps slew limit (long scan steps between clock gates and the ``scan_en`` tree at the gates' SE pins).
   Global-route repair now runs with slew and capacitance margins of 20% and a hold margin of 20 ps.
-- The registers on port paths are not within 30 ps of the mean clock arrival: the free registers sit about 250 ps
-  ahead of the gated ones. Sign-off's port skew check will fail until the tree is balanced across the clock gates.
+- The registers on port paths are not within 58.8 ps (5% of the period) of the mean clock arrival, because the free
+  registers sit about 250 ps ahead of the gated ones. Sign-off's port skew check will fail until the tree is balanced
+  across the clock gates.
 - The GDS is streamed with the platform's .lyt: block pins on datatype 251 with labels on 2, vias as cells, the
   standard cells merged from the L and R libraries. The fakeram macros have no GDS in the platform and stay empty
   cells, so sign-off treats them as black boxes.

@@ -28,8 +28,9 @@ Placement wires read clock pin slew low: on route 2 and route 3 the placement es
 sign-off's 37.8 and 79.4 ps. The estimate used here routes the clocked database globally, estimates the wires from
 those routes, and reads the slew at every register clock pin with the TT libraries, as sign-off measures it. It read
 37.1 ps on route 2 and 71.8 ps on route 3, within 8 ps of sign-off and on the low side. The script was a scratch
-session in the build folder and is not committed. Power at the tree stage is ``make power`` on the clocked database,
-with placement wires. On route 3 that read about 0.7 points below the routed figure.
+session in the build folder and is not committed, so the global-route slew estimates in this record cannot be
+reproduced from this checkout. Power at the tree stage is ``make power`` on the clocked database, with placement
+wires. On route 3 that read about 0.7 points below the routed figure.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +156,8 @@ The ``signoff`` command, every check, both modes (``excerpts/signoff_route5.txt`
 
 Every check passed but the record, whose figures were route 2's (power 21.95 against 22.98 mW, timed endpoints
 40,122 against 41,596), and the outline goal, which is open in ``signoff/pending``. A run with ``--record`` then
-wrote the new figures (see the README for the release run).
+wrote the new figures and ended in SIGNOFF OPEN with 28 checks passed and the outline goal open
+(``excerpts/signoff_route5_record.txt``). The release rebuild is in ``release.rst``.
 
 .. list-table::
    :header-rows: 1

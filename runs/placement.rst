@@ -12,7 +12,8 @@ synthesis. Before repair the worst path ended in PACK::
 and after ``repair_timing`` it was still -105.7 ps (TNS -8,434 ps) at 48% utilization. PACK computed the binary
 exponent from q with a constant multiply, then the subnormal shift and rounding, all in one cycle. We moved the exponent
 arithmetic into RND, which had about 600 ps of slack on that output, and made PACK compare against constants (commit
-20ca228). A SAT check proved the new PACK equal to the old one.
+20ca228). A SAT-based equivalence check found the new PACK equal to the old one, but its command and log were not
+kept. The unit benches passed at that commit.
 
 Place 2
 -------
@@ -118,5 +119,5 @@ rows are the crossing's held words under ``set_max_delay``.
      - 38.3
      - ``u_counters.counter_bank[5].counter.count[31]``
 
-Every stage is within 5 ps of the period at placement, which confirms the restated budget of about 900 ps of logic
-and wire per stage. The clock tree, the extracted wires and hold repair still come on top.
+Every stage is within 5 ps of the period at placement, which is consistent with the restated budget of about 900 ps
+of logic and wire per stage. The clock tree, the extracted wires and hold repair still come on top.

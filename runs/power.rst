@@ -77,10 +77,18 @@ leaves the operands in their issue registers instead. ``make power POWER_DESIGN=
      - 8.76%
      - 37.24%
      - 24.46
-   * - final, route 2 with its hold ECO (2369394), routed, with its SPEF
+   * - route 2 with its hold ECO (2369394), routed, with its SPEF
      - 14.34%
      - **41.45%**
      - 26.53
+   * - route 4 (f701baa), two-level gating, routed, with its SPEF
+     - 9.74%
+     - 37.70%
+     - 26.44
+   * - route 5 and the release rebuild (175a724, 0dde4e1), routed, with its SPEF
+     - 9.94%
+     - 37.84%
+     - 26.50
 
 On the routed database ``make power`` gave::
 
@@ -89,27 +97,31 @@ On the routed database ``make power`` gave::
 
 The clock tree and the 1,388 cloned clock gates, which the placed database did not have, draw about 3.8 mW whatever
 the load, so both ratios rose by about 7 points. ``make shares`` on the same database counted 9,234 of 9,386 flops
-behind clock gates (98.38%) and 1,517 of 69,814 cells SLVT (2.17%). The 25%-load miss is listed in
-``signoff/pending``.
+behind clock gates (98.38%) and 1,517 of 69,814 cells SLVT (2.17%). The 25%-load miss was listed in
+``signoff/pending`` until commit 175a724.
 
-Route 3 and the final database
-------------------------------
+Later routed databases
+----------------------
 
-Each clock-gate copy's clock pin (2.19 fF in every ICG size) switches every cycle, so the number of copies sets most
+Each clock-gate copy's clock pin (2.19 fF in every ICG size but the DC cells, which are not used) switches every cycle, so the number of copies sets most
 of the constant power. Route 3 cloned the gates to at most 32 registers within 40 um (651 gates instead of 1,388) and
 met both power targets (idle 8.76%, 25% load 37.24%), but sign-off read 79.4 ps of clock pin slew at TT on 258
-register pins against 60 ps (``third_route.rst``). The final database keeps route 2's tree, so its ratios are route
-2's: idle 14.34% passes, and 25% load at 41.45% stays open in ``signoff/pending``.
+register pins against 60 ps (``third_route.rst``). Route 2 with its hold ECO keeps route 2's tree, so its ratios are
+route 2's: idle 14.34% passes, and 25% load at 41.45% misses its 40% limit. Routes 4 and 5 keep route 3's 651 gates
+and give each copy a BUFx6f leaf for every 16 of its registers (``fourth_route.rst``). Route 5, which the release
+rebuild repeats, meets both ratios (idle 9.94%, 25% load 37.84%), and the 25%-load row is gone from
+``signoff/pending``.
 
 Energy per field at 25% load
 ----------------------------
 
-On the final database (route 2 with its hold ECO, with its SPEF), the load-dependent part of the 25%-load power is
-31.6% of the full-load one, not 25%, so a sparse field seemed to cost 1.27 times as much. We counted the fields from
-the stream handshakes in each run's window and read power by register group at TT, with the idle power taken off
-group by group, on the runs of ``make power`` and on two control runs of a copy of the bench (outside the
-repository): the 25%-load field list sent back to back (dense25) and the full-load list sent with gaps of 2 to 4
-cycles (sparsefull). The power reads matched ``make power`` to the microwatt.
+On route 2 with its hold ECO (with its SPEF), the load-dependent part of the 25%-load power is 31.6% of the
+full-load one, not 25%, so a sparse field seemed to cost 1.27 times as much. We counted the fields from the stream
+handshakes in each run's window and read power by register group at TT, with the idle power taken off group by
+group, on the runs of ``make power`` and on two control runs of a copy of the bench (outside the repository): the
+25%-load field list sent back to back (dense25) and the full-load list sent with gaps of 2 to 4 cycles (sparsefull).
+The power reads matched ``make power`` to the microwatt. That bench copy is not committed, so the dense25 and
+sparsefull figures below cannot be reproduced from this checkout.
 
 .. list-table::
    :header-rows: 1

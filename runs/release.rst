@@ -31,7 +31,7 @@ Times are the ends of each stage's output, from the start at 14:31.
    * - clock tree
      - 15:12
      - 16
-     - two-level gating, 651 gate copies
+     - two-level gating, 104 gates and 547 copies (651 gate cells), 1,388 leaf buffers
    * - global route and repair
      - 15:52
      - 41
@@ -39,7 +39,7 @@ Times are the ends of each stage's output, from the start at 14:31.
    * - detailed route (8 threads)
      - 17:09
      - 77
-     - 0 violations after 69.5 minutes of routing, peak 28.9 GB; 15,962 um2 of cells
+     - 0 violations after 69.5 minutes of routing, peak 28.9 GB; design area 15,962 um2
    * - ECO (8 threads)
      - 17:56
      - 47
@@ -47,7 +47,7 @@ Times are the ends of each stage's output, from the start at 14:31.
    * - fill and GDS
      - 17:59
      - 3
-     - 
+     - setup +4.5 ps at SS, hold +5.0 ps at FF; design area 15,966 um2
    * - ``signoff`` command, 8 threads
      - 18:24
      - 26
@@ -63,6 +63,12 @@ Times are the ends of each stage's output, from the start at 14:31.
 
 Detailed routing took 69.5 minutes here against 35.4 for the same database in the run of route 5, on another
 machine of the same kind.
+
+Three cell areas appear in this record, and they count different cells (cell type report of the final stage,
+``build/flow/logs/6_final.log``). The flow's design area (15,962 um2 after detailed routing, 15,966 um2 at the end)
+holds the standard cells, the taps and the four macros. The floorplan check's 10,197 um2 holds the standard cells and
+the taps, and the sign-off command's 10,067 um2 holds the standard cells alone, so the 4,451 taps (130 um2) are the
+difference. None of them counts fill or decap cells.
 
 Sign-off
 --------
@@ -95,7 +101,7 @@ checkout. The drc check ran on 81 of the 405 windows of the die (see ``drc_cover
    * - die area (goal)
      - at most 31,470 um2
      - 39,214 um2 (open)
-   * - cell area (sign-off figure)
+   * - standard-cell area without taps (sign-off figure)
      - 
      - 10,067 um2
    * - full-load power at TT, sign-off figure with the SRAM estimate
@@ -111,8 +117,9 @@ checkout. The drc check ran on 81 of the 405 windows of the die (see ``drc_cover
 The project's checks on the same database (``build/signoff-full/*.log``):
 
 * scan shift through every chain, four-state reset: pass.
-* floorplan: pass but utilization, open in ``signoff/pending``: 43.2% (cells 10,197 um2, macros 5,770 um2, core
-  36,938 um2); eight chains, six of 1,277 flops, one of 1,278 and one of 446; 9,386 scan flops, 651 clock gates.
+* floorplan: pass but utilization, open in ``signoff/pending``: 43.2% (standard cells and taps 10,197 um2, macros
+  5,770 um2, core 36,938 um2); eight chains, six of 1,277 flops, one of 1,278 and one of 446; 9,386 scan flops, 651
+  clock gates.
 * power at TT from the bench's activity with the routed SPEF: idle 2.634 mW, 25% load 10.028 mW, full load 26.499
   mW of standard cells, so 9.94% and 37.84% against 15% and 40%; SRAMs 9.67 mW, an estimate.
 * shares: 9,234 of 9,386 flops gated (98.38%), 1,564 of 70,447 cells SLVT (2.22%).
@@ -120,6 +127,11 @@ The project's checks on the same database (``build/signoff-full/*.log``):
 * hand-off: views written and checked; SDC read-back 0 failures in both modes at both corners; in shift mode 16,599
   register endpoints were unconstrained in OpenSTA, in the flow's own session too (then open in ``signoff/pending``;
   closed at 02198b1, below).
+
+The sign-off command's 21.95 mW averages the energy of the whole ``+test=workload`` run over its 12,798 ns, and
+14.97 mW of it is the SRAM estimate (``build/signoff-full/npe_slice/report.json`` of the run at 02198b1). The
+project's 26.50 mW counts standard cells only, over the 1,909 cycles that the run prints as its window (8,633 to
+10,877 ns), so the two figures are not comparable.
 
 Release run
 -----------

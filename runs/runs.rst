@@ -178,14 +178,15 @@ changed the design are beside this file.
      - 0 (router); sign-off: clock pin slew 79.4 ps at TT, one ECO net open
      - 15,743
      - ``third_route.rst``
-   * - final (route 2 with its hold ECO)
+   * - route 2 with its hold ECO, recorded
      - 4931c7c
      - ECO, GDS, sign-off in both modes with ``--record`` (flow 2369394 on route 2's routed database)
      - +0.4
      - 0
      - +0.5 (sign-off); +5.0 (flow)
      - 0
-     - 0 (router); SIGNOFF PASS
+     - 0 (router); SIGNOFF PASS, before the outline goal joined the locked limits (c39f6ba), with the 25%-load
+       ratio (41.45%) open in ``signoff/pending``
      - 16,026
      - ``third_route.rst``
    * - clock tree 4
@@ -237,5 +238,37 @@ changed the design are beside this file.
      - +5.0 (flow); +3.4 (sign-off)
      - 0
      - 0 (router); sign-off: every check but the outline goal
-     - 
+     - 15,966 (final stage of the release rebuild, which repeats route 5)
      - ``fourth_route.rst``
+   * - release rebuild
+     - 4931c7c
+     - ``make signoff`` in a clean clone of 0dde4e1 with an empty build folder, every stage to the GDS, ECO, sign-off
+       in both modes, project checks and hand-off (283.6 minutes)
+     - +4.5
+     - 0
+     - +5.0 (flow); +3.4 (sign-off)
+     - 0
+     - 0 (router); SIGNOFF OPEN, 28 passed, outline goal open
+     - 15,966
+     - ``release.rst``
+   * - sign-off with ``--record``
+     - 4931c7c
+     - sign-off in both modes on the release rebuild's database, in the checkout at b9880b9 (new shift SDC)
+     - +4.5
+     - 0
+     - +3.4 (sign-off)
+     - 
+     - SIGNOFF OPEN, 28 passed, outline goal open; 40,848 timed endpoints
+     - 
+     - ``release.rst``
+   * - sign-off at 02198b1
+     - 4931c7c
+     - ``make signoff`` in the release clone at 02198b1 on the same database, no flow stage rebuilt, sign-off in both
+       modes, project checks and hand-off (57.7 minutes)
+     - +4.5
+     - 0
+     - +3.4 (sign-off)
+     - 
+     - SIGNOFF OPEN, 28 passed, outline goal open; record check passes
+     - 
+     - ``release.rst``

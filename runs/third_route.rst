@@ -114,7 +114,7 @@ above (none more at SS), and all six of their nets had wires after the detailed 
 violations). The final stage read setup +0.4 ps at SS and hold +5.0 ps at FF; 69,817 cells, 2.2% SLVT.
 
 The pending row for the hold miss was removed, and the ``signoff`` command ran on that database with every check,
-both modes, and ``--record`` (``excerpts/signoff_final.txt``)::
+both modes, and ``--record`` (``excerpts/signoff_route2_final.txt``)::
 
    SIGNOFF PASS npe_slice: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 

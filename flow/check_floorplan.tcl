@@ -3,6 +3,7 @@
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3_place.odb"}]
 set self_test [expr {[info exists ::env(CHECK_SELF_TEST)] && $::env(CHECK_SELF_TEST) ne "0"}]
+set every_check [expr {[info exists ::env(CHECK_NO_NA)] && $::env(CHECK_NO_NA) ne "0"}]
 
 read_db $database
 set db [ord::get_db]
@@ -551,6 +552,13 @@ if {$self_test} {
       incr failed
     }
   }
+  foreach result $results {
+    lassign $result key status
+    if {$status eq "N/A" && $every_check} {
+      puts "FAIL self-test: $key does not apply to this database, so its damage was not tried"
+      incr failed
+    }
+  }
 } else {
   set open 0
   set skipped 0
@@ -563,6 +571,11 @@ if {$self_test} {
     }
     if {$status eq "PASS" && [dict exists $pending $key]} {
       puts "FAIL $text, but signoff/pending still lists it"
+      incr failed
+      continue
+    }
+    if {$status eq "N/A" && $every_check} {
+      puts "FAIL $text, but every check must apply to this database"
       incr failed
       continue
     }

@@ -15,15 +15,21 @@ CI_OPENROAD := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CI_BUILD) QT_QPA_PLATFORM=off
 	openroad -no_init -exit -threads $(CI_FLOW_THREADS)
 
 # reference model
-# The vectors are generated again in a copy of the model, so the checkout is never written, and must equal
-# tests/cases.
+# The self-test flips bit 84 of the table entry for q = -1. It passes only when the run ends with failures and the
+# table rule names that one entry, because a crash or an import error also exits non-zero. The vectors are
+# generated again in a copy of the model, so the checkout is never written, and must equal tests/cases.
+MODEL_SELF_TEST_CATCH := FAIL every table entry follows the rule: 1 wrong, first q [-1]
+
 model-check:
 	python3 model/check_model.py
 	@mkdir -p $(CI_LOGS)
-	@if python3 model/check_model.py --self-test > $(CI_LOGS)/check_model_self_test.log 2>&1; then \
-	  echo "model self-test: a flipped table bit was not caught"; exit 1; \
+	@status=0; python3 model/check_model.py --self-test > $(CI_LOGS)/check_model_self_test.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -qxF "$(MODEL_SELF_TEST_CATCH)" $(CI_LOGS)/check_model_self_test.log \
+	    && grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(CI_LOGS)/check_model_self_test.log; then \
+	  echo "model self-test: the flipped table bit was caught"; \
 	else \
-	  echo "model self-test: a flipped table bit was caught"; \
+	  echo "model self-test: exit $$status, without the line '$(MODEL_SELF_TEST_CATCH)'"; \
+	  tail -n 15 $(CI_LOGS)/check_model_self_test.log; exit 1; \
 	fi
 	python3 model/schedule.py
 	python3 model/schedule.py --self-test
@@ -43,7 +49,7 @@ unit:
 	for script in tests/unit/run_*.sh; do \
 	  name=$$(basename $$script .sh); \
 	  start=$$SECONDS; \
-	  if WORK_DIR=$(CURDIR)/$(CI_BUILD)/unit/$$name BUILD_DIR=$(CURDIR)/$(CI_BUILD)/unit/$$name \
+	  if WORK_DIR=$(abspath $(CI_BUILD))/unit/$$name BUILD_DIR=$(abspath $(CI_BUILD))/unit/$$name \
 	      bash $$script > $(CI_LOGS)/unit_$$name.log 2>&1; then \
 	    echo "PASS $$script ($$((SECONDS - start)) s)"; passed=$$((passed + 1)); \
 	  else \
@@ -64,7 +70,8 @@ signoff-front:
 # flow to global placement
 # Synthesis and floorplan are the flow's own stages, built in the CI folder. Global placement runs only when its
 # inputs change, like the flow's stages.
-GLOBAL_PLACE_INPUTS = $(CI_BUILD)/2_floorplan.odb flow/kit.tcl flow/global_place.tcl constraints/func.sdc
+GLOBAL_PLACE_INPUTS = $(CI_BUILD)/2_floorplan.odb flow/kit.tcl flow/global_place.tcl flow/ci/placement_checks.tcl \
+	constraints/func.sdc
 
 ci-floorplan-database:
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(CI_BUILD) THREADS=$(CI_FLOW_THREADS) floorplan
@@ -82,15 +89,30 @@ ci-flow: $(CI_BUILD)/3_global_place.odb
 ci-early: $(CI_BUILD)/3_global_place.odb
 	signoff run signoff/npe_slice.toml --early $< --out $(CI_BUILD)/signoff-early -j $(CI_FLOW_THREADS)
 
+# scan chains on the placed database
+# The flow stitches its chains in the clock tree stage, so CI stitches them with the same flow/scan.tcl on a copy
+# of its placed database. The chain check then applies.
+SCAN_INPUTS = $(CI_BUILD)/3_global_place.odb flow/scan.tcl flow/ci/scan_stitch.tcl
+
+$(CI_BUILD)/scan.hash: $(CI_BUILD)/3_global_place.odb FORCE
+	$(call hash_inputs,$(SCAN_INPUTS))
+
+$(CI_BUILD)/3_scan.odb: $(CI_BUILD)/scan.hash
+	mkdir -p $(CI_LOGS)
+	$(CI_OPENROAD) flow/ci/scan_stitch.tcl 2>&1 | tee $(CI_LOGS)/3_scan.log
+
 # floorplan and scan targets
-# The self-test damages the database in memory and must see each damage fail its check. It runs even when the
-# check itself fails.
-ci-floorplan: $(CI_BUILD)/3_global_place.odb
+# Every check must apply here, so one that reports N/A fails. The self-tests damage the databases in memory, and
+# the constraints in a copy, and must see each damage fail its check. The global placement checks are tested on
+# the database they gated, before stitching. The self-tests run even when a check itself fails.
+ci-floorplan: $(CI_BUILD)/3_scan.odb $(CI_BUILD)/3_global_place.odb
 	@mkdir -p $(CI_LOGS)
 	status=0; \
-	CHECK_DB=$< $(CI_OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(CI_LOGS)/check_floorplan.log || status=1; \
-	CHECK_DB=$< CHECK_SELF_TEST=1 $(CI_OPENROAD) flow/check_floorplan.tcl 2>&1 | \
+	CHECK_DB=$< CHECK_NO_NA=1 $(CI_OPENROAD) flow/check_floorplan.tcl 2>&1 | \
+	  tee $(CI_LOGS)/check_floorplan.log || status=1; \
+	CHECK_DB=$< CHECK_NO_NA=1 CHECK_SELF_TEST=1 $(CI_OPENROAD) flow/check_floorplan.tcl 2>&1 | \
 	  tee $(CI_LOGS)/check_floorplan_self_test.log || status=1; \
+	$(CI_OPENROAD) flow/ci/global_place_self_test.tcl 2>&1 | tee $(CI_LOGS)/global_place_self_test.log || status=1; \
 	exit $$status
 
 # continuous integration

@@ -8,6 +8,8 @@ minutes (1,260 minutes of CPU). The run repeats route 5 (``fourth_route.rst``): 
 390 hold buffers at global route, the same 21,790 first-pass routing violations, the same 141 SLVT swaps and 64
 delay cells in the ECO, and the same sign-off figures.
 
+The release 1.0 rebuild of 7b0e2a9 later gave the same final database to the byte (``release_1_0.rst``).
+
 Stages
 ------
 

@@ -272,3 +272,14 @@ changed the design are beside this file.
      - SIGNOFF OPEN, 28 passed, outline goal open; record check passes
      - 
      - ``release.rst``
+   * - release 1.0 rebuild
+     - 4931c7c
+     - ``make signoff`` in a clean clone of 7b0e2a9 with an empty build folder, every stage to the GDS, ECO, sign-off
+       in both modes, project checks and hand-off; final database the same to the byte as the rebuild of 0dde4e1
+     - +4.5
+     - 0
+     - +5.0 (flow); +3.4 (sign-off)
+     - 0
+     - 0 (router); SIGNOFF OPEN, 29 passed, outline goal open
+     - 15,966
+     - ``release_1_0.rst``

@@ -10,29 +10,27 @@ the chip carries eight.
 ![Routed slice, 442.80 x 88.56 um: front end under the north input pins, the three upright table banks, the scaler and
 multiplier, and the exception queue macro in the north-east corner](runs/layout.png)
 
-This is **release 1.0**, and the slice is **not signed off**. Its database comes from `make signoff` in a clean
-clone of commit 0dde4e1 with an empty build folder, which rebuilt every stage to the GDS and passed end to end in
-283.6 minutes; that database repeats route 5 (flow of 175a724, RTL frozen at 4931c7c), which the picture shows. The
-figures below come from `make signoff` at commit 02198b1 on that database: make found the inputs of every flow stage
-unchanged and rebuilt none, then ran the `signoff` command with every check in both modes, the project's own checks
-and `make handoff`, and passed in 57.7 minutes (`runs/release.rst`). The commits between 0dde4e1 and 02198b1 change
-the shift-mode SDC, the hand-off scripts, CI settings, documents and records, none of them an input of the flow;
-those after 02198b1 change only CI's global placement and records.
+This is **release 1.0**, and the slice is **not signed off**, because the outline goal is open. Its database and
+every figure below come from `make signoff` in a clean clone of commit 7b0e2a9 with an empty build folder. That run
+rebuilt every stage to the GDS, ran the `signoff` command with every check in both modes, the project's own checks
+and `make handoff`, and ended with exit status 0 after 313.5 minutes (`runs/release_1_0.rst`). It repeats route 5 (flow
+of 175a724, RTL frozen at 4931c7c), which the picture shows. The commits after 7b0e2a9 add self-tests to the
+hand-off and CI checks and correct records. None of them changes an input of a flow stage or of the `signoff`
+command, and the hand-off and floorplan checks ran again at 393f19e on the same database.
 
-The `signoff` command ends in SIGNOFF OPEN on that database: 28 checks passed, and the only failure is the outline
-goal, which stands in `signoff/pending` (`runs/excerpts/signoff_02198b1.txt`). With `--release`, which allows nothing
-open, it ended in SIGNOFF FAIL on the same goal alone, with 29 checks passed, on the same database at 17bdd79, whose
-sign-off inputs are those of 02198b1 (`runs/excerpts/signoff_release_17bdd79.txt`).
-One project check is open as listed: the starting utilization.
+The `signoff` command ended in SIGNOFF OPEN: 29 checks passed, and the only failure is the outline goal, which
+stands in `signoff/pending` (`runs/excerpts/signoff_7b0e2a9.txt`). With `--release`, which allows nothing open, it
+ended in SIGNOFF FAIL on the same database on the same goal alone, with 29 checks passed
+(`runs/excerpts/signoff_release_7b0e2a9.txt`).
 
 ## Targets and results
 
-Sign-off figures are from the `signoff` command, the others from the project's scripts, all from `make signoff` at
-02198b1 on the database of the release rebuild of 0dde4e1.
+Sign-off figures are from the `signoff` command, the others from the project's scripts, all from `make signoff` in
+the clean clone of 7b0e2a9.
 
 | Target | Specification | Measured |
 |---|---|---|
-| sign-off command, every check, both modes | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, outline goal open |
+| sign-off command, every check, both modes | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, outline goal open |
 | setup at SS, extracted, 5% OCV | 0 ps | +4.5 ps |
 | hold at SS, TT and FF | 0 ps | +3.4 ps at FF |
 | port skew, core_clk | at most 58.8 ps | 57.6 ps at SS |
@@ -42,32 +40,49 @@ Sign-off figures are from the `signoff` command, the others from the project's s
 | 25%-load power, standard cells at TT | at most 40% of full load | 37.84% (10.03 of 26.50 mW) |
 | flops behind clock gates | at least 92% | 98.38% |
 | SLVT share | at most 25% | 2.2% |
-| scan shift, four-state reset, floorplan | pass | pass; utilization **43.2%** against 52% (open) |
+| latency after a field's last beat | at most 20 core cycles | 20 cycles |
+| throughput | one field a cycle, one more per ambiguous field | 1,909 cycles for 1,600 fields with 311 ambiguous, against 1,911 allowed |
+| scan shift, four-state reset, floorplan | pass | pass, but utilization **43.2%** against 52% (open) |
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
-| hand-off views and SDC read-back | pass | pass in both modes: no unconstrained endpoint in OpenSTA at SS and FF |
+| hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,846 after synthesis, 70,447 routed (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 11.3 minutes on an otherwise idle machine (3df8cfc) |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 13.4 minutes at 393f19e beside a flow run |
 
-SRAM power is an estimate
-from the macros' typical-only views and is left out of the ratios.
+SRAM power is an estimate from the macros' typical-only views and is left out of the ratios. Port skew passes with
+1.2 ps to spare.
 
 ## What is closed and what is open
 
-Closed: the two-level clock gating (copies of 32 registers with BUFx6f leaves) meets the power ratios and the clock
-slew limit; every sign-off check passes but the outline goal; `make signoff` rebuilds every result and the hand-off
-views from a clean clone; the hand-off views include generated SDC, read back in OpenSTA with every endpoint
-constrained in both modes, and a short power report; the review table holds the cases of the new clock structure.
+Closed:
+
+- The two-level clock gating (copies of 32 registers with BUFx6f leaves) meets the power ratios and the clock slew
+  limit.
+- Every sign-off check passes but the outline goal.
+- `make signoff` rebuilds every result and the hand-off views from a clean clone.
+- The hand-off views include generated SDC, read back in OpenSTA with every endpoint constrained in both modes, and
+  a short power report.
+- The review table holds the cases of the clock structure.
 
 Open:
 
-- The outline goal (39,214 against 31,470 um2) and the starting utilization (43.2% against 52%), both set by the
-  upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal
-  (`runs/excerpts/signoff_release_17bdd79.txt`).
-- DRC coverage: the drc check runs the deck on a draw of 81 of the 405 windows; fourteen draws of the release
-  database all passed and checked 254 of the 405 windows; the 151 left unchecked are listed in
+- The outline goal (39,214 against 31,470 um2) and the starting utilization (43.2% against 52%) are both set by the
+  upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal.
+- DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows, and 21 draws of the
+  release database all passed and checked 274 of the 405 windows. The 131 left unchecked are listed in
   `runs/drc_coverage.rst`.
-- Port skew passes with 1.2 ps to spare.
-- The energy-per-field causes in `runs/power.rst` are not fixed (RTL frozen).
+- The energy-per-field causes in `runs/power.rst` are not fixed, because the RTL is frozen.
+
+What the `signoff` command leaves unchecked, by its own notes (`runs/excerpts/signoff_7b0e2a9.txt`):
+
+- Equivalence of the netlist with the RTL is compared with `scan_en` low only, and the scan outputs are not compared.
+  The scan shift simulation covers the chains.
+- 7 of the 29,776 compare points rest on 20,000 random cycles rather than a proof.
+- The crossing search skips the shift mode.
+- The kit has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and no device is extracted. The
+  SRAMs are black boxes in LVS and DRC.
+- The activity comes from a simulation without cell delays, so glitch power is left out. SRAM power, IR drop and
+  the timing of paths through the SRAMs rest on typical-only views and are estimates.
+- One set of RC rules serves the slow and the fast corner.
 
 ## Building and testing
 

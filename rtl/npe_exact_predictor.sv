@@ -12,6 +12,7 @@ module npe_exact_predictor #(
   input  logic reset,
   input  logic scan_enable,
   input  logic candidate,
+  input  logic candidate_held,
   input  logic [56:0] significand,
   input  logic [4:0] power_low,
   input  logic [CONTEXT_BITS-1:0] context_in,
@@ -105,12 +106,15 @@ module npe_exact_predictor #(
     end
   end
 
-  // stage A operands, held at zero for other fields
+  // stage A operands: zero for a field that is not a candidate, and between fields the last
+  // field's, since candidate_held and the significand are held in their registers while no
+  // field is valid. Stage A loads only when candidate is high, when the two masks agree; the
+  // held mask keeps the product array still around an isolated field.
   logic [WIDTH-1:0] operand;
   logic [WIDTH+1:0] padded;
   logic [WIDTH-1:0] inverse;
 
-  assign operand = significand & {WIDTH{candidate}};
+  assign operand = significand & {WIDTH{candidate_held}};
   assign padded = {1'b0, operand, 1'b0};
   assign inverse = inverses[power_low];
 

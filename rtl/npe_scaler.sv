@@ -83,6 +83,7 @@ module npe_scaler
     .reset(reset),
     .scan_enable(scan_enable),
     .candidate(reduced_field.valid & reduced_field.exact_candidate),
+    .candidate_held(reduced_field.exact_candidate),
     .significand(reduced_field.significand[56:0]),
     .power_low(reduced_field.power[4:0]),
     .context_in({select_nrm, queue_tail}),

@@ -56,7 +56,9 @@ module npe_table (
   logic [2:0] bank_enable;
   logic [127:0] bank_read_data [3];
 
-  assign bank_address = table_read_valid ? table_read_index[7:0] : write_index_held[7:0];
+  // The address follows the lookup index unless a ring write is pending, so that it stays
+  // on the last lookup's (the EXT registers hold it) between isolated fields.
+  assign bank_address = (table_read_valid | ~write_pending) ? table_read_index[7:0] : write_index_held[7:0];
 
   for (genvar b = 0; b < 3; b++) begin : g_bank
     assign bank_enable[b] = table_read_valid ? (table_read_index[9:8] == 2'(b)) : (write_pending & (write_index_held[9:8] == 2'(b)));
@@ -71,14 +73,20 @@ module npe_table (
     );
   end
 
-  // bank select at edge 4
+  // bank select at edge 4, kept from the last lookup between lookups so that the selected
+  // word does not fall to zero and back around an isolated field; entry_load marks a lookup
   logic [2:0] read_select;
+  logic entry_load;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       read_select <= 3'b000;
+      entry_load <= 1'b0;
     end else begin
-      read_select <= bank_enable & {3{table_read_valid}};
+      if (table_read_valid) begin
+        read_select <= bank_enable;
+      end
+      entry_load <= |(bank_enable & {3{table_read_valid}});
     end
   end
 
@@ -90,7 +98,7 @@ module npe_table (
 
   npe_clock_gate u_entry_gate (
     .clock(clock),
-    .enable(|read_select),
+    .enable(entry_load),
     .scan_enable(scan_enable),
     .gated_clock(entry_clock)
   );

@@ -285,7 +285,10 @@ data, a queue entry, a counter) sits behind a clock gate whose enable is the gro
 target is that 92% of flops are gated. The multiplier's operands are isolated by their own registers, which load only
 for fields that use the multiplier, so the array is still between such fields. Forcing the operands to zero between
 fields, as a first version did, made every field of a sparse stream switch the array twice, and it hung the issue
-valid on over 600 gates at the multiplier's first stage. Cells are LVT and RVT, and SLVT is allowed in
+valid on over 600 gates at the multiplier's first stage. For the same reason the exact-fraction predictor masks its
+product array's operand with the field's candidate bit as the digit reducer's output register holds it, not with the
+field's valid, and the table keeps its bank address and read select from the last lookup until the next lookup or ring
+write, so that neither falls to zero and back around an isolated field. Cells are LVT and RVT, and SLVT is allowed in
 repair up to 25% of cells. For the static IR-drop check each table macro is taken at 1.5 mW and the queue macro at
 0.8 mW, and the drop must stay within 2% per rail.
 

@@ -1,5 +1,6 @@
 # ECO of npe_slice on the routed database as the router wrote it: the threshold-voltage swaps that flow/eco.tcl
-# chose, then one delay cell at each endpoint that misses the hold margin at SS or FF
+# chose, a clock buffer ahead of each port register clocked too early, then one delay cell at each endpoint that
+# misses the hold margin at SS or FF
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set reports $build/reports
@@ -63,6 +64,87 @@ proc endpoint_slack {pin kind corners} {
   return $worst
 }
 
+# early port registers
+# Port budgets count from the mean clock arrival at the registers, and sign-off allows a register that a port
+# reaches, or that reaches a port, 58.8 ps from that mean. Route 6 put the last flop of a scan chain (scan_out[3])
+# 59.8 ps before it at SS, on a free leaf whose other registers stand near the mean. Each such register that this
+# session reads more than 50 ps early gets a buffer of its own ahead of its clock pin, the smallest of the ladder
+# that brings it within 40 ps. The inputs that only set_max_delay times (the resets and scan_en) have no budget.
+set clock_margin 50.0
+set clock_target 40.0
+set clock_ladder {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set budget_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en core_rst_n ring_rst_n}} { lappend budget_inputs $port }
+}
+set port_registers {}
+set register_pins {}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1000] {
+  lappend register_pins [get_property $path_end startpoint]
+}
+foreach path_end [find_timing_paths -from $budget_inputs -path_delay max -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  lappend register_pins [get_property $path_end endpoint]
+}
+foreach pin $register_pins {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq "" || ![string match {*DF*} [get_property $cell ref_name]]} continue
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin eq ""} continue
+  dict set port_registers [get_full_name $clock_pin] $clock_pin
+}
+set means {}
+foreach clock {core_clk ring_clk} {
+  dict set means $clock [dict get [lindex [::clock_arrival::measure $clock] 2] slow]
+}
+proc clock_offset {pin} {
+  set offset 1e30
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    set offset [expr {min($offset, 1e12 * ([dict get $corners slow] - [dict get $::means $clock]))}]
+  }
+  return $offset
+}
+set early_clock {}
+dict for {name pin} $port_registers {
+  if {[clock_offset $pin] < -$clock_margin} { lappend early_clock $pin }
+}
+puts "eco: [dict size $port_registers] port registers, [llength $early_clock] more than $clock_margin ps before the\
+  mean clock arrival at SS"
+
+# Global routing follows the edits from here, so that the new nets get guides. Started after the edits, it left one
+# new net of route 3 without guides, and the detailed router left that net open without reporting it.
+set incremental [expr {[llength $early_clock] > 0}]
+if {$incremental} { global_route -start_incremental }
+
+set inserted {}
+set index 0
+foreach pin $early_clock {
+  set clock_pin [get_full_name $pin]
+  set before [clock_offset $pin]
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set name eco_clock_$index
+  incr index
+  insert_buffer -buffer_cell [lindex $clock_ladder 0] -load_pins $pin -location \
+    [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name $name \
+    -net_name ${name}_net
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  $net setSigType CLOCK
+  set inst NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+  }
+  if {$inst eq "NULL" || ![string match ${name}* [$inst getName]]} { error "eco: no clock buffer drives $clock_pin" }
+  foreach cell $clock_ladder {
+    if {[[$inst getMaster] getName] ne $cell} { $inst swapMaster [$db findMaster $cell] }
+    if {[clock_offset $pin] >= -$clock_target} break
+  }
+  puts [format "eco: %s at %s, clock %.1f to %.1f ps from the mean at SS" [[$inst getMaster] getName] $clock_pin \
+    $before [clock_offset $pin]]
+  lappend inserted $inst
+}
+
+# hold endpoints, with the clock buffers in place
 set endpoints {}
 foreach corner {slow fast} {
   foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
@@ -83,11 +165,8 @@ foreach corner {slow fast} {
 puts "eco: [llength $endpoints] endpoints below $hold_margin ps of hold at SS or FF, or below $port_margin ps from\
   an input port ([llength $port_endpoints])"
 
-# Global routing follows the edits from here, so that the new nets get guides. Started after the edits, it left one
-# new net of route 3 without guides, and the detailed router left that net open without reporting it.
-if {[llength $endpoints]} { global_route -start_incremental }
+if {!$incremental && [llength $endpoints]} { global_route -start_incremental }
 
-set inserted {}
 set index 0
 foreach pin $endpoints {
   set endpoint [get_full_name $pin]

@@ -209,3 +209,44 @@ The RTL stays frozen at 4931c7c for this release, so the predictor and table cha
 are worth about half a point and would need a new synthesis and verification of both units. They are listed as
 open in the README. The multiplier is not a cause: its operands hold between fields, and its energy per multiply is
 the same at both loads.
+
+The predictor and table changes
+-------------------------------
+
+Commit b4cf6a3 makes both changes: the predictor masks its operand with the held candidate bit, and the table keeps
+its bank address and read select between lookups (specification, Power). Both registers that the changes feed load on
+the same cycles with the same values as before, so no output changes; the unit benches, the bench, coverage and
+mutants passed on it, and CI passed on it in a clean clone. ``make power`` on the placed databases of the two RTL
+versions, each from a flow run of the committed scripts, at TT with placement wire estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed database
+     - idle (mW)
+     - 25% load (mW)
+     - full load (mW)
+     - logic dynamic at idle, 25%, full (mW)
+     - ratios
+   * - release 1.0 (7b0e2a9)
+     - 0.3025
+     - 6.3455
+     - 18.3447
+     - 0.166, 5.982, 18.301
+     - 1.65%, 34.59%
+   * - b4cf6a3
+     - 0.2262
+     - 6.2642
+     - 18.9710
+     - 0.141, 5.968, 18.375
+     - 1.19%, 33.02%
+
+Most of the fall in the 25%-load ratio comes from the full-load figure, and most of that from leakage: the release
+placement reads a logic leakage of -0.509 mW at full load, against +0.044 mW here. None of the 68,662 leakage values
+in the kit's TT Liberty files is negative, so the negative sum comes from how the timer weighs the cells' state-
+dependent leakage with the simulated states; its cause was not looked into further. With the release's full-load
+figure, the new 25%-load figure would give 34.15%, so the design change is worth about 0.4 points at placement, as
+estimated above.
+
+On the routed database of route 6 (``route6.rst``), with its SPEF, ``make power`` gave 37.23% at 25% load and 9.77%
+idle, against 37.84% and 9.94% for release 1.0, and 9.59 mW at 25% load against 10.03 mW.

@@ -283,3 +283,14 @@ changed the design are beside this file.
      - 0 (router); SIGNOFF OPEN, 29 passed, outline goal open
      - 15,966
      - ``release_1_0.rst``
+   * - route 6
+     - b4cf6a3
+     - ``make signoff`` in a clean clone of b4cf6a3 with an empty build folder, every stage to the GDS, ECO, sign-off
+       in both modes, project checks and hand-off
+     - +1.7 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 (router); SIGNOFF FAIL, 27 passed, port skew 59.8 ps and the run record
+     - 10,025 (sign-off)
+     - ``route6.rst``

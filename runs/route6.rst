@@ -1,0 +1,94 @@
+Route 6: the energy-per-field changes
+=====================================
+
+Route 6 is the first layout of commit b4cf6a3, in which the exact-fraction predictor masks its operand with the held
+candidate bit and the table keeps its bank address and read select between lookups (``power.rst``, Energy per field
+at 25% load, and The predictor and table changes). ``make signoff`` ran in a clean clone of b4cf6a3 with an empty
+build folder on 2026-12-23 from 07:04, beside a CI run and two placement power runs. The flow scripts are those of
+release 1.0, so the changes in the layout come from the RTL alone.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result, against the release 1.0 rebuild of the same scripts
+   * - synthesis
+     - 64,951 cells (sign-off's count), against 64,846
+   * - placement
+     - worst setup -13.1 ps on placement wires, against -5.8; 25%-load ratio 33.02% against 34.59% (``power.rst``)
+   * - global route and repair
+     - worst setup -39.1 ps and TNS -2,445 ps after repair, against -25.2 and -348; 234 hold buffers against 390.
+       The worst path runs from the digit reducer's held candidate flop, which now drives the predictor's operand
+       mask directly, through a long wire into stage A
+   * - detailed route, 8 threads
+     - 20,860 violations in the first pass, 0 at 09:41
+   * - ECO
+     - setup -20.1 ps before, +1.4 ps after 393 SLVT swaps (141 in release 1.0); 5 hold cells
+   * - finish and GDS
+     - GDS at 10:05
+
+Sign-off
+--------
+
+``excerpts/signoff_route6_b4cf6a3.txt`` holds the command's lines::
+
+   SIGNOFF FAIL npe_slice (not signed off): 27 passed; failed: clocks, record; open: goals
+
+* clocks: port skew at SS, 59.8 ps against 58.8 allowed, on one of 375 port registers: the multiplier's stage 1
+  valid flop, which ends scan chain 3 and so drives ``scan_out[3]``. It sits on a free leaf of the tree, and its clock
+  arrives at 287.1 ps against a mean of 346.9 ps.
+* record: the run record in ``signoff/`` holds route 5's figures, and two differ on this layout by more than the
+  record allows (wire length 509,310 against 519,780 um, excepted endpoints 3,000 against 3,064). A new layout needs
+  a new record (``--record``) once it passes.
+* goals: the outline goal, open as listed.
+
+Every other check passed: setup +1.7 ps at SS, hold +5.1 ps, drc on the default draw of 81 windows, lvs, ir, power,
+mutants and the rest. The project's checks passed on the same database (scan shift, four-state reset, floorplan,
+power, shares, hand-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (standard cells at TT, routed, with SPEF)
+     - release 1.0
+     - route 6
+   * - full load
+     - 26.50 mW
+     - 25.77 mW
+   * - idle
+     - 2.63 mW, 9.94%
+     - 2.52 mW, 9.77%
+   * - 25% load
+     - 10.03 mW, 37.84%
+     - 9.59 mW, 37.23%
+   * - gated flops
+     - 98.38%
+     - 98.37%
+   * - SLVT cells
+     - 2.22%
+     - 1.84%
+
+So the changes lower the 25%-load ratio by 0.61 points and the 25%-load power by 0.44 mW on the routed database.
+
+The port skew miss
+------------------
+
+The global-route stage puts a buffer ahead of a free leaf group whose mean arrival is more than 12 ps early, but it
+does not look at single registers, and this register's group stands near the mean while it does not. Commit 5aa340f
+adds a step to the ECO stage (``flow/eco_apply.tcl``): each register that a budgeted port reaches, or that reaches
+an output, and that the ECO session reads more than 50 ps before the mean clock arrival at SS, gets a buffer of its
+own ahead of its clock pin. On route 6's routed database that session found 413 such registers and two over 50 ps:
+the stage 1 valid flop at -59.8 ps (the same figure as sign-off's) and the table's write-pending flop at -55.4 ps.
+Sign-off's timing report gives the stage 1 valid flop a hold slack of 62 ps at FF and a setup slack of 427 ps or
+more at its pins, so a buffer's 15 to 25 ps cost nothing there; the write-pending flop's slacks were not read.
+
+The ECO, finish and GDS stages of 5aa340f were started on route 6's routed database at 12:30. The sign-off
+configuration keeps the clock tree frozen from the routed database through the ECO, so the new buffers will fail
+the frozen check unless the configuration names them with a reason. No result of that run is recorded here yet, and
+release 1.0 stays the released state of the project.
+
+CI (``make ci`` with ``CI_SIGNOFF_THREADS=4``, in a clean clone of b4cf6a3 beside the flow run) passed: 6 passed,
+0 failed, 677 s.

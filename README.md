@@ -15,8 +15,9 @@ every figure below come from `make signoff` in a clean clone of commit 7b0e2a9 w
 rebuilt every stage to the GDS, ran the `signoff` command with every check in both modes, the project's own checks
 and `make handoff`, and ended with exit status 0 after 313.5 minutes (`runs/release_1_0.rst`). It repeats route 5 (flow
 of 175a724, RTL frozen at 4931c7c), which the picture shows. The commits after 7b0e2a9 add self-tests to the
-hand-off and CI checks and correct records. None of them changes an input of a flow stage or of the `signoff`
-command, and the hand-off and floorplan checks ran again at 393f19e on the same database.
+hand-off and CI checks and correct records, up to release 1.0 at a885caf (tag v1.0). Later commits change the RTL
+(b4cf6a3, energy per field) and the ECO stage (5aa340f); a rebuild from them gives another layout, which is not
+signed off (see What is closed and what is open), so the figures below are those of release 1.0.
 
 The `signoff` command ended in SIGNOFF OPEN: 29 checks passed, and the only failure is the outline goal, which
 stands in `signoff/pending` (`runs/excerpts/signoff_7b0e2a9.txt`). With `--release`, which allows nothing open, it
@@ -70,7 +71,14 @@ Open:
 - DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows, and 21 draws of the
   release database all passed and checked 274 of the 405 windows. The 131 left unchecked are listed in
   `runs/drc_coverage.rst`.
-- The energy-per-field causes in `runs/power.rst` are not fixed, because the RTL is frozen.
+- The energy-per-field causes in `runs/power.rst` are fixed in the RTL after the release (commit b4cf6a3), but that
+  RTL is not signed off. Its first layout, route 6 (`make signoff` in a clean clone of b4cf6a3), lowered the
+  25%-load ratio from 37.84% to 37.23% and idle from 9.94% to 9.77%, with setup +1.7 ps and hold +5.1 ps, but the
+  `signoff` command ended in SIGNOFF FAIL: port skew 59.8 ps against 58.8 on one register (the last flop of a scan
+  chain), and the run record, which holds route 5's figures (`runs/route6.rst`,
+  `runs/excerpts/signoff_route6_b4cf6a3.txt`). Commit 5aa340f adds a clock buffer ahead of such registers in the
+  ECO stage; its run has no recorded result yet, and its buffers must still be named in the frozen check's
+  configuration.
 
 What the `signoff` command leaves unchecked, by its own notes (`runs/excerpts/signoff_7b0e2a9.txt`):
 

@@ -11,11 +11,14 @@ synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
-# The ECO stage starts from the routed database and may only swap threshold-voltage twins and add delay cells
-# at hold endpoints, with their fill and wires. Ports, logic, the clock tree, pins and the outline must stay.
+# The ECO stage starts from the routed database and may only swap threshold-voltage twins, add delay cells at hold
+# endpoints and add a buffer ahead of the clock pin of a port register clocked too early, with their fill and
+# wires. Ports, logic, the rest of the clock tree, pins and the outline must stay.
 [frozen]
 start = "$flow/5_route.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "outline"]
+except = ["u_scaler.u_multiplier.stage1_valid$_SDFF_PP0_", "u_table.write_pending$_SDFF_PP0_"]
+reason = "the ECO stage puts a buffer of its own (eco_clock_N) ahead of the clock pin of each port register that it reads more than 50 ps before the mean clock arrival at SS, so that port skew stays within its limit (flow/eco_apply.tcl); on route 6 these were the two registers named here"
 
 [[mode]]
 name = "func"

@@ -85,10 +85,24 @@ the stage 1 valid flop at -59.8 ps (the same figure as sign-off's) and the table
 Sign-off's timing report gives the stage 1 valid flop a hold slack of 62 ps at FF and a setup slack of 427 ps or
 more at its pins, so a buffer's 15 to 25 ps cost nothing there; the write-pending flop's slacks were not read.
 
-The ECO, finish and GDS stages of 5aa340f were started on route 6's routed database at 12:30. The sign-off
-configuration keeps the clock tree frozen from the routed database through the ECO, so the new buffers will fail
-the frozen check unless the configuration names them with a reason. No result of that run is recorded here yet, and
-release 1.0 stays the released state of the project.
+``make gds`` then ran the ECO, finish and GDS stages of 5aa340f on route 6's routed database (12:30 to 13:13). The
+ECO stage put an HB2xp67 ahead of each of the two clock pins. Its log says that the clock offset stayed at -55.4 and
+-59.8 ps after the buffer: the arrival that the session read was not updated after insert_buffer, so the ladder ran
+to its last cell. That measurement fault of the step is not mended yet; sign-off judged the result.
+
+``signoff run signoff/npe_slice.toml -j 11`` on that database (13:18 to 13:40) passed clocks (port skew 44.4 ps
+against 58.8, clock slew 24.3 ps), slack (setup +1.7 ps at SS, hold +5.1 ps at FF, +18.2 ps at SS) and every other
+check but two: frozen, whose clock_tree item named exactly the two registers that the ECO moved to their own buffer,
+and record. Commit 82fb7d5 names the two registers under the frozen check's ``except``, with the reason. A second
+run, with ``--record`` (13:40 to about 14:00), then failed frozen on the two added buffers themselves
+(``eco_clock_015519 (added), eco_clock_115520 (added)``), with every other check passing and the outline goal open
+(SIGNOFF FAIL, 27 passed). Its record file is not committed, since the run failed. The project's checks on the same
+database passed: power (37.23% at 25% load, 9.78% idle), shares, floorplan-final, scan-shift and four-state.
+``make handoff`` was not run on it, and the drc check ran only on its default draw of 81 windows.
+
+The last commit adds ``eco_clock_*`` to the ``except`` list. No sign-off run has used that configuration yet, so
+this layout is not signed off, and release 1.0 stays the released state of the project. What remains: one full
+sign-off run with ``--record`` on this database, the hand-off views, and DRC draws.
 
 CI (``make ci`` with ``CI_SIGNOFF_THREADS=4``, in a clean clone of b4cf6a3 beside the flow run) passed: 6 passed,
 0 failed, 677 s.

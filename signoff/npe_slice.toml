@@ -17,8 +17,8 @@ gds = "$flow/6_final.gds"
 [frozen]
 start = "$flow/5_route.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "outline"]
-except = ["u_scaler.u_multiplier.stage1_valid$_SDFF_PP0_", "u_table.write_pending$_SDFF_PP0_"]
-reason = "the ECO stage puts a buffer of its own (eco_clock_N) ahead of the clock pin of each port register that it reads more than 50 ps before the mean clock arrival at SS, so that port skew stays within its limit (flow/eco_apply.tcl); on route 6 these were the two registers named here"
+except = ["eco_clock_*", "u_scaler.u_multiplier.stage1_valid$_SDFF_PP0_", "u_table.write_pending$_SDFF_PP0_"]
+reason = "the ECO stage puts a buffer of its own (eco_clock_N) ahead of the clock pin of each port register that it reads more than 50 ps before the mean clock arrival at SS, so that port skew stays within its limit (flow/eco_apply.tcl); on route 6 these were the two registers named here, and the buffers are added clock-tree cells"
 
 [[mode]]
 name = "func"

@@ -77,8 +77,9 @@ Open:
   `signoff` command ended in SIGNOFF FAIL: port skew 59.8 ps against 58.8 on one register (the last flop of a scan
   chain), and the run record, which holds route 5's figures (`runs/route6.rst`,
   `runs/excerpts/signoff_route6_b4cf6a3.txt`). Commit 5aa340f adds a clock buffer ahead of such registers in the
-  ECO stage; its run has no recorded result yet, and its buffers must still be named in the frozen check's
-  configuration.
+  ECO stage: on that layout port skew then passed at 44.4 ps, but the frozen check failed on the moved clock
+  sinks and then on the added buffers, which the sign-off configuration now names with a reason. No sign-off run
+  has used that last configuration, so this layout is not signed off; its hand-off views were not rebuilt.
 
 What the `signoff` command leaves unchecked, by its own notes (`runs/excerpts/signoff_7b0e2a9.txt`):
 

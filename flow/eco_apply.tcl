@@ -98,7 +98,10 @@ set means {}
 foreach clock {core_clk ring_clk} {
   dict set means $clock [dict get [lindex [::clock_arrival::measure $clock] 2] slow]
 }
+# The arrivals are read from the timing graph's vertex, which an edit leaves stale until timing is found again: without
+# the update, each register read the same offset after every cell of the ladder and got the last one (route 6).
 proc clock_offset {pin} {
+  sta::find_timing
   set offset 1e30
   dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
     set offset [expr {min($offset, 1e12 * ([dict get $corners slow] - [dict get $::means $clock]))}]

@@ -88,10 +88,12 @@ more at its pins, so a buffer's 15 to 25 ps cost nothing there; the write-pendin
 ``make gds`` then ran the ECO, finish and GDS stages of 5aa340f on route 6's routed database (12:30 to 13:13). The
 ECO stage put an HB2xp67 ahead of each of the two clock pins. Its log says that the clock offset stayed at -55.4 and
 -59.8 ps after the buffer: the arrival that the session read was not updated after insert_buffer, so the ladder ran
-to its last cell. That measurement fault of the step is not mended yet; sign-off judged the result.
+to its last cell. Commit 35cee59 mends that fault (the step finds timing again before each offset it reads); a probe
+of the mended step on the same routed database read -55.4 to -33.9 and -59.8 to -38.0 ps with the first cell of the
+ladder, BUFx2. The database signed off below still has the two HB2xp67 cells of 5aa340f.
 
-``signoff run signoff/npe_slice.toml -j 11`` on that database (13:18 to 13:40) passed clocks (port skew 44.4 ps
-against 58.8, clock slew 24.3 ps), slack (setup +1.7 ps at SS, hold +5.1 ps at FF, +18.2 ps at SS) and every other
+``signoff run signoff/npe_slice.toml -j 11`` on that database (13:18 to 13:40) passed clocks (port skew 43.4 ps
+on core_clk against 58.8, at the input control's ready flop; clock slew 24.3 ps), slack (setup +1.7 ps at SS, hold +5.1 ps at FF, +18.2 ps at SS) and every other
 check but two: frozen, whose clock_tree item named exactly the two registers that the ECO moved to their own buffer,
 and record. Commit 82fb7d5 names the two registers under the frozen check's ``except``, with the reason. A second
 run, with ``--record`` (13:40 to about 14:00), then failed frozen on the two added buffers themselves
@@ -100,9 +102,56 @@ run, with ``--record`` (13:40 to about 14:00), then failed frozen on the two add
 database passed: power (37.23% at 25% load, 9.78% idle), shares, floorplan-final, scan-shift and four-state.
 ``make handoff`` was not run on it, and the drc check ran only on its default draw of 81 windows.
 
-The last commit adds ``eco_clock_*`` to the ``except`` list. No sign-off run has used that configuration yet, so
-this layout is not signed off, and release 1.0 stays the released state of the project. What remains: one full
-sign-off run with ``--record`` on this database, the hand-off views, and DRC draws.
+Commit bf5204b adds ``eco_clock_*`` to the ``except`` list.
+
+Sign-off with the clock buffers named
+-------------------------------------
+
+``signoff run signoff/npe_slice.toml -j 11 --record`` with the configuration of bf5204b ran on the same database
+(6_final.odb sha256 8d0a5b18...) on 2026-12-23 from 14:58 to 15:20 and ended in SIGNOFF OPEN: 28 checks passed and
+the only open item is the outline goal, which stands in ``signoff/pending`` (``excerpts/signoff_route6_eco_r8.txt``).
+The record check does not apply to a run that writes the record, hence 28 passed against release 1.0's 29.
+Frozen passed (6 of 6). Its record, ``signoff.csv``, is committed with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - Release 1.0
+     - Route 6 with the ECO of 5aa340f
+   * - setup at SS, worst
+     - +4.5 ps
+     - +1.7 ps (digit reducer's held power to the predictor's carry row)
+   * - hold, worst of SS, TT and FF
+     - +3.4 ps at FF
+     - +5.1 ps at FF (multiplier stage 1 to stage 2 sideband)
+   * - port skew, core_clk at SS
+     - 57.6 ps
+     - 43.4 ps (0 of 375 port registers over 58.8)
+   * - clock pin slew at TT
+     - 35.6 ps
+     - 24.3 ps
+   * - static IR drop
+     - 1.04% VDD, 0.73% VSS
+     - 0.66% VDD, 0.61% VSS
+   * - cell area
+     - 10,067 um2
+     - 10,025 um2
+   * - wire length
+     - 519,780 um
+     - 509,310 um
+
+``make handoff`` (with the power and shares logs of the same database and this sign-off report, commit 5aa340f
+given to the power report) then rebuilt every view from this database and passed: the view checks and their
+self-test (0 damages missed), the SDC read-back in both modes at SS and FF with 0 failures and no unconstrained
+endpoint, the four damages of the read-back's self-test caught, and the power report with its self-test (9 passed,
+0 failed); it wrote the manifest. The power report gives 9.78% idle and 37.23% at 25% load, 98.37% gated flops,
+1.84% SLVT cells.
+
+So this layout is signed off but for the outline goal, like release 1.0, with lower power and more margin on port
+skew and clock slew, but with less setup margin (+1.7 against +4.5 ps). It was not rebuilt from a clean clone of
+one commit: the stages to detailed routing ran in the clean clone of b4cf6a3, and the ECO, finish and GDS stages ran
+again there from the ECO scripts of 5aa340f. DRC ran on the default draw of 81 windows only, until the draws below.
 
 CI (``make ci`` with ``CI_SIGNOFF_THREADS=4``, in a clean clone of b4cf6a3 beside the flow run) passed: 6 passed,
 0 failed, 677 s.

@@ -294,3 +294,14 @@ changed the design are beside this file.
      - 0 (router); SIGNOFF FAIL, 27 passed, port skew 59.8 ps and the run record
      - 10,025 (sign-off)
      - ``route6.rst``
+   * - route 6, ECO of 5aa340f
+     - b4cf6a3
+     - the ECO, finish and GDS stages of 5aa340f on route 6's routed database (two clock buffers ahead of early
+       port registers), sign-off in both modes with ``--record``, project checks and hand-off
+     - +1.7 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 (router); SIGNOFF OPEN, 28 passed, outline goal open
+     - 10,025 (sign-off)
+     - ``route6.rst``

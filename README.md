@@ -71,15 +71,17 @@ Open:
 - DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows, and 21 draws of the
   release database all passed and checked 274 of the 405 windows. The 131 left unchecked are listed in
   `runs/drc_coverage.rst`.
-- The energy-per-field causes in `runs/power.rst` are fixed in the RTL after the release (commit b4cf6a3), but that
-  RTL is not signed off. Its first layout, route 6 (`make signoff` in a clean clone of b4cf6a3), lowered the
-  25%-load ratio from 37.84% to 37.23% and idle from 9.94% to 9.77%, with setup +1.7 ps and hold +5.1 ps, but the
-  `signoff` command ended in SIGNOFF FAIL: port skew 59.8 ps against 58.8 on one register (the last flop of a scan
-  chain), and the run record, which holds route 5's figures (`runs/route6.rst`,
-  `runs/excerpts/signoff_route6_b4cf6a3.txt`). Commit 5aa340f adds a clock buffer ahead of such registers in the
-  ECO stage: on that layout port skew then passed at 44.4 ps, but the frozen check failed on the moved clock
-  sinks and then on the added buffers, which the sign-off configuration now names with a reason. No sign-off run
-  has used that last configuration, so this layout is not signed off; its hand-off views were not rebuilt.
+- The energy-per-field causes in `runs/power.rst` are fixed in the RTL after the release (commit b4cf6a3), which is
+  not in a release yet. Its layout, route 6, is signed off but for the same outline goal: `make signoff` in a clean
+  clone of b4cf6a3 to detailed routing, then the ECO, finish and GDS stages of 5aa340f, which put a clock buffer
+  ahead of the two port registers that the first sign-off run found early (port skew 59.8 ps against 58.8). The
+  `signoff` command with `--record` then ended in SIGNOFF OPEN with 28 checks passed and the outline goal open:
+  setup +1.7 ps, hold +5.1 ps, port skew 43.4 ps, clock slew 24.3 ps; `make handoff` passed, and the power report
+  gives 37.23% at 25% load and 9.78% idle (`runs/route6.rst`, `runs/excerpts/signoff_route6_eco_r8.txt`). That
+  layout was not rebuilt from a clean clone of one commit, and its DRC ran on the default draw of 81 windows (more
+  draws in `runs/route6.rst` where run). Commit 35cee59 mends a fault of the new ECO step (it read the clock offset
+  before the buffer's delay, so both registers got the slowest buffer of its ladder); a rebuild with it gives
+  another layout, not yet signed off.
 
 What the `signoff` command leaves unchecked, by its own notes (`runs/excerpts/signoff_7b0e2a9.txt`):
 

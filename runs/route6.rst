@@ -155,3 +155,6 @@ again there from the ECO scripts of 5aa340f. DRC ran on the default draw of 81 w
 
 CI (``make ci`` with ``CI_SIGNOFF_THREADS=4``, in a clean clone of b4cf6a3 beside the flow run) passed: 6 passed,
 0 failed, 677 s.
+
+CI (``.ci/run`` with an empty HOME, in a clean clone of 6997911 beside the detailed routing of a flow run) passed:
+6 passed, 0 failed, 808 s.

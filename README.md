@@ -47,7 +47,7 @@ the clean clone of 7b0e2a9.
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,846 after synthesis, 70,447 routed (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 13.4 minutes at 393f19e beside a flow run |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 13.5 minutes at 6997911 beside a flow run |
 
 SRAM power is an estimate from the macros' typical-only views and is left out of the ratios. Port skew passes with
 1.2 ps to spare.

@@ -158,3 +158,39 @@ CI (``make ci`` with ``CI_SIGNOFF_THREADS=4``, in a clean clone of b4cf6a3 besid
 
 CI (``.ci/run`` with an empty HOME, in a clean clone of 6997911 beside the detailed routing of a flow run) passed:
 6 passed, 0 failed, 808 s.
+
+DRC draws
+---------
+
+Beside the sign-off run, the drc check ran on the same GDS with ``--only drc --seed N`` for seeds 1 to 8, each with
+its own ``--out`` and 3 threads (28 to 33 minutes each), from 15:37 to 17:59. Each passed, as did the default draw
+of the sign-off run. ``scripts/drc_windows.py`` then read the window files of the nine draws::
+
+   $PYTHON_EXE scripts/drc_windows.py 442.8 88.56 DEFAULT_RUN/drc SEED1/drc ... SEED8/drc
+
+   covered 238 of 405 windows (45 columns of 9.84 um by 9 rows of 9.84 um)
+   map, north row first (# checked, . not checked):
+     y  78.72 .....#.########..#.######..######.......#....
+     y  68.88 .........#.#####.###..##############....#....
+     y  59.04 ........#.#.#....####..##..###########...#...
+     y  49.20 ....###########...##..###..###########.##..#.
+     y  39.36 ....#.##########.###..####.###############...
+     y  29.52 ...############..###..####.#########....##...
+     y  19.68 .#..############.####.################......#
+     y   9.84 ....############..###.####..#########........
+     y   0.00 .........##.........#.####...########........
+   not checked, by row (columns counted from 0 at the west edge):
+     row 0: 30 of 45: 0 1 2 3 4 5 6 7 8 11 12 13 14 15 16 17 18 19 21 26 27 28 37 38 39 40 41 42 43 44
+     row 1: 17 of 45: 0 1 2 3 16 17 21 26 27 37 38 39 40 41 42 43 44
+     row 2: 11 of 45: 0 2 3 16 21 38 39 40 41 42 43
+     row 3: 15 of 45: 0 1 2 15 16 20 21 26 36 37 38 39 42 43 44
+     row 4: 12 of 45: 0 1 2 3 5 16 20 21 26 42 43 44
+     row 5: 15 of 45: 0 1 2 3 15 16 17 20 21 25 26 38 41 42 44
+     row 6: 24 of 45: 0 1 2 3 4 5 6 7 9 11 13 14 15 16 21 22 25 26 38 39 40 42 43 44
+     row 7: 21 of 45: 0 1 2 3 4 5 6 7 8 10 16 20 21 36 37 38 39 41 42 43 44
+     row 8: 22 of 45: 0 1 2 3 4 6 15 16 18 25 26 33 34 35 36 37 38 39 41 42 43 44
+
+The draws depend on the layout: on this GDS the default draw and seeds 1 to 3 covered 192 windows, seeds 4 to 6
+raised that to 228, and seeds 7 and 8 to 238. As on release 1.0 (``drc_coverage.rst``), the west strip (columns 0
+to 3), the east end (columns 36 to 44) and the columns over the three table banks (16, 21 and 26) are rarely drawn.
+So 167 windows of this layout were not checked by the deck, and no run here shows them clean.

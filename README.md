@@ -78,8 +78,8 @@ Open:
   `signoff` command with `--record` then ended in SIGNOFF OPEN with 28 checks passed and the outline goal open:
   setup +1.7 ps, hold +5.1 ps, port skew 43.4 ps, clock slew 24.3 ps; `make handoff` passed, and the power report
   gives 37.23% at 25% load and 9.78% idle (`runs/route6.rst`, `runs/excerpts/signoff_route6_eco_r8.txt`). That
-  layout was not rebuilt from a clean clone of one commit, and its DRC ran on the default draw of 81 windows (more
-  draws in `runs/route6.rst` where run). Commit 35cee59 mends a fault of the new ECO step (it read the clock offset
+  layout was not rebuilt from a clean clone of one commit, and nine DRC draws on it passed and checked 238 of the 405
+  windows. Commit 35cee59 mends a fault of the new ECO step (it read the clock offset
   before the buffer's delay, so both registers got the slowest buffer of its ladder); a rebuild with it gives
   another layout, not yet signed off.
 

@@ -305,3 +305,15 @@ changed the design are beside this file.
      - 0 (router); SIGNOFF OPEN, 28 passed, outline goal open
      - 10,025 (sign-off)
      - ``route6.rst``
+   * - release 1.1 rebuild
+     - b4cf6a3
+     - ``make signoff`` in a clean clone of 35cee59 with an empty build folder, every stage to the GDS, ECO with the
+       mended clock-offset read (BUFx2 ahead of the two early port registers), sign-off in both modes, project
+       checks and hand-off; the release run fails on the outline goal alone
+     - +1.7 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 (router); SIGNOFF OPEN, 29 passed, outline goal open; record check passes
+     - 10,025 (sign-off)
+     - ``release_1_1.rst``

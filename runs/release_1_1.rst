@@ -1,0 +1,207 @@
+Release 1.1 rebuild
+===================
+
+``make signoff`` ran in a clean clone of commit 35cee59 with an empty build folder on 2026-12-23, on a 15-core
+machine that also ran DRC draws, CI and a sign-off run of route 6 beside it. During detailed routing the clone was
+fast-forwarded to e220a8d; the commits between change only ``README.md``, ``runs/*.rst``, a report excerpt and the
+run record ``runs/signoff.csv`` (which the sign-off command's record check then compared against), none of them an
+input of a flow stage. The run rebuilt every stage to the GDS, ran the ``signoff`` command with every check in both
+modes, the project's own checks and ``make handoff``, and ended with exit status 0 after 295 minutes. The clone
+lay beside the locked limits, so the lock check applied and passed.
+
+Against release 1.0 (tag v1.0), the inputs differ in the RTL of b4cf6a3 (the exact-fraction predictor masks its
+operand with the held candidate bit, and the table keeps its bank address and read select between lookups;
+``power.rst``), in the ECO stage of 5aa340f and 35cee59 (a clock buffer ahead of each port register that the ECO
+session reads more than 50 ps before the mean clock arrival at SS; ``route6.rst``), and in the sign-off
+configuration of 82fb7d5 and bf5204b (the frozen check lets those two registers and their buffers change, with the
+reason).
+
+The stages to detailed routing repeat route 6 (``route6.rst``): every stage log to the routed database is the same
+line for line, but the lines that carry times and memory. The routed databases are not the same to the byte (the
+cause was not looked into). The ECO stage differs from route 6's by the mended offset read of 35cee59: it put a
+BUFx2 ahead of each of the two early port registers (-55.4 to -33.9 ps and -59.8 to -38.0 ps from the mean at SS, as
+the ECO session reads them), where route 6 got HB2xp67.
+
+Stages
+------
+
+Times are the ends of each stage's output, from the start at 15:21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Minutes
+     - Result
+   * - synthesis and floorplan
+     - 15:26
+     - 5
+     - 64,955 cells after synthesis (sign-off's count 64,951)
+   * - placement, scan stitching
+     - 15:50
+     - 24
+     - eight chains
+   * - clock tree
+     - 16:02
+     - 12
+     - 104 gates and 524 copies, 1,273 leaf buffers
+   * - global route and repair
+     - 16:37
+     - 35
+     - 26 free-group buffers, 234 hold buffers
+   * - detailed route (8 threads)
+     - 17:56
+     - 79
+     - 20,860 violations in the first pass, then 0
+   * - ECO and finish (8 threads)
+     - 18:47
+     - 51
+     - setup -20.1 ps before, +1.4 ps after 393 SLVT swaps; two clock buffers; 5 hold cells; 0 violations after
+       routing the 14 changed nets again
+   * - GDS
+     - 18:50
+     - 3
+     -
+   * - ``signoff`` command, 8 threads
+     - 19:20
+     - 30
+     - SIGNOFF OPEN, 29 passed, outline goal open
+   * - scan shift, four-state, floorplan, power, shares
+     - 19:56
+     - 36
+     - all pass, utilization open as listed
+   * - hand-off views, SDC read-back, power report
+     - 20:16
+     - 20
+     - pass: SDC read-back with 0 failures in both modes at both corners, its four damages caught, the view checks'
+       seven damages caught, the power report and its self-test (9 passed, 0 failed)
+
+Sign-off
+--------
+
+``excerpts/signoff_release_1_1.txt`` holds the command's lines::
+
+   SIGNOFF OPEN npe_slice (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with ``signoff.csv`` as committed at e220a8d (the figures of route 6
+with the ECO of 5aa340f) and passed, 26 of 26 items. The figures that it prints are those of that route 6 run but for
+the power estimate (21.722 against 21.721 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0
+     - Release 1.1
+   * - setup at SS, extracted, 5% OCV
+     - 0 ps
+     - +4.5 ps
+     - +1.7 ps (digit reducer's held power to the predictor's carry row)
+   * - hold at SS, TT and FF
+     - 0 ps
+     - +3.4 ps
+     - +5.1 ps at FF (multiplier stage 1 to stage 2 sideband)
+   * - port skew, core_clk at SS
+     - at most 58.8 ps
+     - 57.6 ps
+     - 43.4 ps (input control's ready flop; 0 of 375 port registers over)
+   * - clock pin slew at TT
+     - at most 60 ps
+     - 35.6 ps
+     - 24.3 ps
+   * - static IR drop
+     - at most 2% per rail
+     - 1.04% VDD, 0.73% VSS
+     - 0.66% VDD (4.65 mV), 0.61% VSS (4.24 mV)
+   * - die area (goal)
+     - at most 31,470 um2
+     - 39,214 um2 (open)
+     - 39,214 um2 (open)
+   * - timed endpoints
+     -
+     - 40,848
+     - 40,774
+   * - cells after synthesis
+     - about 50,000 (estimate)
+     - 64,846
+     - 64,951
+
+The project's checks on the same database (``build/signoff-full/*.log``):
+
+* scan shift through every chain (its self-test: 4 of 4 damaged inputs fail), four-state reset (2 of 2 floating
+  resets caught): pass.
+* floorplan: 8 passed but utilization, open in ``signoff/pending``: 43.1% (standard cells and taps 10,155 um2,
+  macros 5,770 um2, core 36,938 um2). Eight chains: five of 1,277 flops, two of 1,278 and one of 446.
+* power at TT from the bench's activity with the routed SPEF: idle 2.520 mW, 25% load 9.595 mW and full load 25.769
+  mW of standard cells, so 9.78% and 37.24% against 15% and 40% (release 1.0: 9.94% and 37.84%). The SRAMs take
+  9.67 mW, an estimate.
+* shares: 9,234 of 9,387 flops gated (98.37%), 1,294 of 70,474 cells SLVT (1.84%).
+
+Release run
+-----------
+
+``signoff run signoff/npe_slice.toml --release -j 6 --out build/signoff/release_v11`` ran on the same database in
+the same clone, beside the project's checks, from 19:21 to 19:59 (``excerpts/signoff_release_run_1_1.txt``)::
+
+   SIGNOFF FAIL npe_slice (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+A release allows nothing open, so the outline goal, open in ``signoff/pending``, fails it; every other check
+passed, the record check among them.
+
+DRC draws
+---------
+
+The default draw inside ``make signoff`` and seeds 1 and 2 (``--only drc --seed N``, 3 threads each, 18:51 to
+about 19:24, in the same clone) passed on this GDS. Seeds 3 and 4 were started and stopped after a minute, to keep
+the project's checks on time; they did not run. ``scripts/drc_windows.py`` on the three draws::
+
+   $PYTHON_EXE scripts/drc_windows.py 442.8 88.56 DEFAULT_RUN/drc SEED1/drc SEED2/drc
+
+   covered 172 of 405 windows (45 columns of 9.84 um by 9 rows of 9.84 um)
+   map, north row first (# checked, . not checked):
+     y  78.72 .....#.########....#..##...#####.............
+     y  68.88 .........#.#.##..###..###.#.#.###.#..........
+     y  59.04 ........#...#....#.#........###.####.....#...
+     y  49.20 .....###.####.#...##..###...#.#.######.......
+     y  39.36 ....#.######..##.###..####.#.#####..######...
+     y  29.52 ...##########.#..#....####..#######.....#....
+     y  19.68 ....###########..##...##.###.#####.#.#.......
+     y   9.84 ....####.#######..##..###....#.###...........
+     y   0.00 .........#............##.#...##.##..#........
+   not checked, by row (columns counted from 0 at the west edge):
+     row 0: 36 of 45: 0 1 2 3 4 5 6 7 8 10 11 12 13 14 15 16 17 18 19 20 21 24 26 27 28 31 34 35 37 38 39 40 41 42 43 44
+     row 1: 25 of 45: 0 1 2 3 8 16 17 20 21 25 26 27 28 30 34 35 36 37 38 39 40 41 42 43 44
+     row 2: 20 of 45: 0 1 2 3 15 16 19 20 21 24 28 34 36 38 39 40 41 42 43 44
+     row 3: 21 of 45: 0 1 2 13 15 16 18 19 20 21 26 27 35 36 37 38 39 41 42 43 44
+     row 4: 17 of 45: 0 1 2 3 5 12 13 16 20 21 26 28 34 35 42 43 44
+     row 5: 24 of 45: 0 1 2 3 4 8 13 15 16 17 20 21 25 26 27 29 31 38 39 40 41 42 43 44
+     row 6: 33 of 45: 0 1 2 3 4 5 6 7 9 10 11 13 14 15 16 18 20 21 22 23 24 25 26 27 31 36 37 38 39 40 42 43 44
+     row 7: 29 of 45: 0 1 2 3 4 5 6 7 8 10 12 15 16 20 21 25 27 29 33 35 36 37 38 39 40 41 42 43 44
+     row 8: 28 of 45: 0 1 2 3 4 6 15 16 17 18 20 21 24 25 26 32 33 34 35 36 37 38 39 40 41 42 43 44
+
+The GDS of route 6 with the ECO of 5aa340f (``route6.rst``) differs from this one in the two clock buffers of the ECO
+(HB2xp67 there, BUFx2 here), their wires and what the ECO's routing and filling did around them; nine draws on it
+passed and checked 238 windows. Those draws are not counted for this GDS. So the windows that no run here checked
+on this GDS are listed above, and no run shows them clean.
+
+Hand-off views
+--------------
+
+``build/handoff/manifest.txt`` of this run (file, bytes, sha256), from ``build/flow/6_final.odb`` with sha256
+49f8040fccbc7f667582c90b63b54a1876e3866f21b6cbdaaf5dbd95452d6746. The LEF is the same to the byte as release
+1.0's, since the outline and pins did not change::
+
+   npe_slice.lef                 68988  93337e71f934e264074d6080c93b4a8723e0932f990b88ac743a2f5be50a14f4
+   npe_slice.v                 9203510  edb00e89e8e93459ba94800ad43b15fa39f4daf49abd7edf55aee7a9f24ed61e
+   npe_slice_pg.v             11317892  e00089d0affa7e3cdd5729ec610a3a83988a9d80cc3c254f4a6fa2f9db5b6c9c
+   npe_slice.gds             102349974  0bd46c911a09b18a5fc83911e18180f6fd77c183635405dfeb804db775c45025
+   npe_slice_func.sdc             6917  72f08ab021189b6a1b26f0757d16280ae0feee5b855757e8a8ef47fce87212bb
+   npe_slice_shift.sdc          536377  2314569f13c0fb02e6a1cae2380f89ff10e58714d29f79a8eef6ac7c121dce00
+   npe_slice_slow.lib           301979  206a84d2fb62cdfb2499965af656679adff9df3fba6fd597f27c72ff3a7ff15e
+   npe_slice_slow.spef       118671484  b6448b76fcce3d4511141a83f3296026de282d5d4ca532f5a7c908af23e7f07f
+   npe_slice_fast.lib           301570  f78c4ebe6b5f3ae2dd4b25c93edb74ebf39a86dbd522336d66ec94e1f2e2a4f2
+   npe_slice_fast.spef       118671484  f71a28bdd57a950d99aa178b5a4342b93a8434b82f5ac4e42c90224522623e2d
+   npe_slice_power.rst            3416  e361db977dee546230ea70b68d374c331d1943e243c59915c097043c83cf8716
+

@@ -10,47 +10,47 @@ the chip carries eight.
 ![Routed slice, 442.80 x 88.56 um: front end under the north input pins, the three upright table banks, the scaler and
 multiplier, and the exception queue macro in the north-east corner](runs/layout.png)
 
-This is **release 1.0**, and the slice is **not signed off**, because the outline goal is open. Its database and
-every figure below come from `make signoff` in a clean clone of commit 7b0e2a9 with an empty build folder. That run
-rebuilt every stage to the GDS, ran the `signoff` command with every check in both modes, the project's own checks
-and `make handoff`, and ended with exit status 0 after 313.5 minutes (`runs/release_1_0.rst`). It repeats route 5 (flow
-of 175a724, RTL frozen at 4931c7c), which the picture shows. The commits after 7b0e2a9 add self-tests to the
-hand-off and CI checks and correct records, up to release 1.0 at a885caf (tag v1.0). Later commits change the RTL
-(b4cf6a3, energy per field) and the ECO stage (5aa340f); a rebuild from them gives another layout, which is not
-signed off (see What is closed and what is open), so the figures below are those of release 1.0.
+This is **release 1.1**, and the slice is **not signed off**, because the outline goal is open. Its database and
+every figure below come from `make signoff` in a clean clone of commit 35cee59 with an empty build folder, which
+was fast-forwarded to e220a8d during detailed routing (the commits between change only records, this file and the
+run record that the sign-off command compares against, no input of a flow stage). That run rebuilt every stage to
+the GDS, ran the `signoff` command with every check in both modes, the project's own checks and `make handoff`, and
+ended with exit status 0 after 295 minutes (`runs/release_1_1.rst`), which the picture shows. Against release
+1.0 (tag v1.0), release 1.1 has the RTL of b4cf6a3, which lowers the energy per field at sparse load
+(`runs/power.rst`), and an ECO step that puts a clock buffer ahead of a port register clocked too early
+(`runs/route6.rst`).
 
 The `signoff` command ended in SIGNOFF OPEN: 29 checks passed, and the only failure is the outline goal, which
-stands in `signoff/pending` (`runs/excerpts/signoff_7b0e2a9.txt`). With `--release`, which allows nothing open, it
+stands in `signoff/pending` (`runs/excerpts/signoff_release_1_1.txt`). With `--release`, which allows nothing open, it
 ended in SIGNOFF FAIL on the same database on the same goal alone, with 29 checks passed
-(`runs/excerpts/signoff_release_7b0e2a9.txt`).
+(`runs/excerpts/signoff_release_run_1_1.txt`).
 
 ## Targets and results
 
 Sign-off figures are from the `signoff` command, the others from the project's scripts, all from `make signoff` in
-the clean clone of 7b0e2a9.
+the clean clone of 35cee59 (release 1.1). Release 1.0's figures are in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured |
 |---|---|---|
 | sign-off command, every check, both modes | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, outline goal open |
-| setup at SS, extracted, 5% OCV | 0 ps | +4.5 ps |
-| hold at SS, TT and FF | 0 ps | +3.4 ps at FF |
-| port skew, core_clk | at most 58.8 ps | 57.6 ps at SS |
-| clock pin slew at TT | at most 60 ps | 35.6 ps |
-| static IR drop | at most 2% per rail | 1.04% VDD, 0.73% VSS |
-| idle power, standard cells at TT | at most 15% of full load | 9.94% (2.63 of 26.50 mW) |
-| 25%-load power, standard cells at TT | at most 40% of full load | 37.84% (10.03 of 26.50 mW) |
-| flops behind clock gates | at least 92% | 98.38% |
-| SLVT share | at most 25% | 2.2% |
+| setup at SS, extracted, 5% OCV | 0 ps | +1.7 ps |
+| hold at SS, TT and FF | 0 ps | +5.1 ps at FF |
+| port skew, core_clk | at most 58.8 ps | 43.4 ps at SS |
+| clock pin slew at TT | at most 60 ps | 24.3 ps |
+| static IR drop | at most 2% per rail | 0.66% VDD, 0.61% VSS |
+| idle power, standard cells at TT | at most 15% of full load | 9.78% (2.52 of 25.77 mW) |
+| 25%-load power, standard cells at TT | at most 40% of full load | 37.24% (9.60 of 25.77 mW) |
+| flops behind clock gates | at least 92% | 98.37% |
+| SLVT share | at most 25% | 1.84% |
 | latency after a field's last beat | at most 20 core cycles | 20 cycles |
 | throughput | one field a cycle, one more per ambiguous field | 1,909 cycles for 1,600 fields with 311 ambiguous, against 1,911 allowed |
-| scan shift, four-state reset, floorplan | pass | pass, but utilization **43.2%** against 52% (open) |
+| scan shift, four-state reset, floorplan | pass | pass, but utilization **43.1%** against 52% (open) |
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
-| cells | about 50,000 (estimate) | 64,846 after synthesis, 70,447 routed (see the specification, Size) |
+| cells | about 50,000 (estimate) | 64,951 after synthesis, 70,474 routed (see the specification, Size) |
 | CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 13.5 minutes at 6997911 beside a flow run |
 
-SRAM power is an estimate from the macros' typical-only views and is left out of the ratios. Port skew passes with
-1.2 ps to spare.
+SRAM power is an estimate from the macros' typical-only views and is left out of the ratios.
 
 ## What is closed and what is open
 
@@ -58,6 +58,10 @@ Closed:
 
 - The two-level clock gating (copies of 32 registers with BUFx6f leaves) meets the power ratios and the clock slew
   limit.
+- The energy-per-field causes that `runs/power.rst` names are fixed in the RTL (b4cf6a3): the 25%-load ratio fell
+  from 37.84% to 37.24% and idle from 9.94% to 9.78% on the routed database.
+- The port-register skew miss of the first layout of that RTL (59.8 ps against 58.8, `runs/route6.rst`) is fixed
+  by the ECO stage's clock buffers: 43.4 ps.
 - Every sign-off check passes but the outline goal.
 - `make signoff` rebuilds every result and the hand-off views from a clean clone.
 - The hand-off views include generated SDC, read back in OpenSTA with every endpoint constrained in both modes, and
@@ -66,28 +70,20 @@ Closed:
 
 Open:
 
-- The outline goal (39,214 against 31,470 um2) and the starting utilization (43.2% against 52%) are both set by the
+- The outline goal (39,214 against 31,470 um2) and the starting utilization (43.1% against 52%) are both set by the
   upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal.
-- DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows, and 21 draws of the
-  release database all passed and checked 274 of the 405 windows. The 131 left unchecked are listed in
-  `runs/drc_coverage.rst`.
-- The energy-per-field causes in `runs/power.rst` are fixed in the RTL after the release (commit b4cf6a3), which is
-  not in a release yet. Its layout, route 6, is signed off but for the same outline goal: `make signoff` in a clean
-  clone of b4cf6a3 to detailed routing, then the ECO, finish and GDS stages of 5aa340f, which put a clock buffer
-  ahead of the two port registers that the first sign-off run found early (port skew 59.8 ps against 58.8). The
-  `signoff` command with `--record` then ended in SIGNOFF OPEN with 28 checks passed and the outline goal open:
-  setup +1.7 ps, hold +5.1 ps, port skew 43.4 ps, clock slew 24.3 ps; `make handoff` passed, and the power report
-  gives 37.23% at 25% load and 9.78% idle (`runs/route6.rst`, `runs/excerpts/signoff_route6_eco_r8.txt`). That
-  layout was not rebuilt from a clean clone of one commit, and nine DRC draws on it passed and checked 238 of the 405
-  windows. Commit 35cee59 mends a fault of the new ECO step (it read the clock offset
-  before the buffer's delay, so both registers got the slowest buffer of its ladder); a rebuild with it gives
-  another layout, not yet signed off.
+- DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows. On the release 1.1 GDS three draws passed and
+  checked 172 of the 405 windows (`runs/release_1_1.rst`); nine draws on the nearly identical GDS of route 6
+  passed and checked 238 (`runs/route6.rst`), and 21 draws on release 1.0 checked 274 (`runs/drc_coverage.rst`).
+  The windows left unchecked are listed there.
+- The setup margin is thinner than release 1.0's (+1.7 against +4.5 ps at SS), on the path from the digit reducer's
+  held power flop into the exact-fraction predictor, which the RTL of b4cf6a3 made the flop drive directly.
 
-What the `signoff` command leaves unchecked, by its own notes (`runs/excerpts/signoff_7b0e2a9.txt`):
+What the `signoff` command leaves unchecked, by its own notes (`runs/excerpts/signoff_release_1_1.txt`):
 
 - Equivalence of the netlist with the RTL is compared with `scan_en` low only, and the scan outputs are not compared.
   The scan shift simulation covers the chains.
-- 7 of the 29,776 compare points rest on 20,000 random cycles rather than a proof.
+- 7 of the 29,779 compare points rest on 20,000 random cycles rather than a proof.
 - The crossing search skips the shift mode.
 - The kit has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and no device is extracted. The
   SRAMs are black boxes in LVS and DRC.

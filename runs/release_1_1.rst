@@ -205,3 +205,17 @@ Hand-off views
    npe_slice_fast.spef       118671484  f71a28bdd57a950d99aa178b5a4342b93a8434b82f5ac4e42c90224522623e2d
    npe_slice_power.rst            3416  e361db977dee546230ea70b68d374c331d1943e243c59915c097043c83cf8716
 
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of b054d54 (the records of this release), with an empty ``HOME``::
+
+   PASS model-check (50 s)
+   PASS signoff-front (298 s)
+   PASS ci-flow (637 s)
+   PASS unit (591 s)
+   PASS ci-floorplan (90 s)
+   PASS ci-early (121 s)
+   ci: 848 s
+   6 passed, 0 failed

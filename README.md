@@ -10,7 +10,7 @@ the chip carries eight.
 ![Routed slice, 442.80 x 88.56 um: front end under the north input pins, the three upright table banks, the scaler and
 multiplier, and the exception queue macro in the north-east corner](runs/layout.png)
 
-This is **release 1.1**, and the slice is **not signed off**, because the outline goal is open. Its database and
+This is **release 1.1** (tag v1.1), and the slice is **not signed off**, because the outline goal is open. Its database and
 every figure below come from `make signoff` in a clean clone of commit 35cee59 with an empty build folder, which
 was fast-forwarded to e220a8d during detailed routing (the commits between change only records, this file and the
 run record that the sign-off command compares against, no input of a flow stage). That run rebuilt every stage to
@@ -48,7 +48,7 @@ the clean clone of 35cee59 (release 1.1). Release 1.0's figures are in `runs/rel
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,951 after synthesis, 70,474 routed (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 13.5 minutes at 6997911 beside a flow run |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 14.1 minutes at b054d54 |
 
 SRAM power is an estimate from the macros' typical-only views and is left out of the ratios.
 
@@ -72,10 +72,10 @@ Open:
 
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.1% against 52%) are both set by the
   upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal.
-- DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows. On the release 1.1 GDS three draws passed and
-  checked 172 of the 405 windows (`runs/release_1_1.rst`); nine draws on the nearly identical GDS of route 6
-  passed and checked 238 (`runs/route6.rst`), and 21 draws on release 1.0 checked 274 (`runs/drc_coverage.rst`).
-  The windows left unchecked are listed there.
+- DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows. On the release 1.1 GDS
+  three draws passed and checked 172 of the 405 windows (`runs/release_1_1.rst`); nine draws on the nearly
+  identical GDS of route 6 passed and checked 238 (`runs/route6.rst`), and 21 draws on release 1.0 checked 274
+  (`runs/drc_coverage.rst`). The windows left unchecked are listed there.
 - The setup margin is thinner than release 1.0's (+1.7 against +4.5 ps at SS), on the path from the digit reducer's
   held power flop into the exact-fraction predictor, which the RTL of b4cf6a3 made the flop drive directly.
 

@@ -150,6 +150,26 @@ the same clone, beside the project's checks, from 19:21 to 19:59 (``excerpts/sig
 A release allows nothing open, so the outline goal, open in ``signoff/pending``, fails it; every other check
 passed, the record check among them.
 
+Rebuild on a second machine
+---------------------------
+
+After the machine was replaced, ``make gds`` ran in a clean clone of 15f41af (tag v1.1, whose flow inputs are those
+of 35cee59) with an empty build folder on 2026-12-23, on an otherwise idle 15-core machine with one CI run beside
+its placement, from 21:21 to 23:16 (115 minutes, detailed routing 42 of them). The final database has the sha256 of
+the release run's (49f8040f...), so every stage repeated to the byte, and the stage logs give the same figures (20,860
+violations in the router's first pass, 234 hold buffers, 393 SLVT swaps, the two BUFx2 at the same registers with
+the same offsets, final setup +1.4 ps at SS in the flow's own session, 70,474 cells).
+
+The GDS differs from the release run's only in the date of streaming, which KLayout writes into the BGNLIB record and
+the 200 BGNSTR records. ``scripts/gds_dates.py`` set that date to each second from 18:50:00 to 18:51:00 on
+2026-12-23 and found the release GDS's sha256 at 18:50:17::
+
+   $PYTHON_EXE scripts/gds_dates.py build/flow/6_final.gds 0bd46c91...c45025 '2026-12-23 18:50:00' '2026-12-23 18:51:00'
+   build/flow/6_final.gds: equal to 0bd46c91...c45025 with every date set to 2026-12-23 18:50:17 (200 records)
+
+It was seen to fail on a copy of that GDS with one byte changed, and on a file that is not a GDS. So the DRC draws
+below, run on this GDS, hold for the release GDS.
+
 DRC draws
 ---------
 

@@ -88,9 +88,9 @@ def main():
             fail(str(miss))
         if len(windows) != len(files):
             fail(f"{folder}: {len(files)} files give {len(windows)} distinct windows")
-        print(f"{folder}: {len(files)} windows")
         for window in windows:
             covered.setdefault(window, []).append(folder)
+        print(f"{folder}: {len(files)} windows, {len(covered)} covered with the folders before it")
     print(f"covered {len(covered)} of {columns * rows} windows ({columns} columns of {pitch_x:.2f} um by {rows} rows"
           f" of {pitch_y:.2f} um)")
     print("map, north row first (# checked, . not checked):")

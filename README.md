@@ -108,6 +108,7 @@ is required.
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner, SDC, a manifest |
 | `tb/run_bench.sh` | the slice testbench on the RTL |
 | `python3 model/check_model.py`, `python3 model/make_cases.py` | the reference model's checks, and the table and vectors |
+| `$PYTHON_EXE scripts/drc_windows.py`, `$PYTHON_EXE scripts/gds_dates.py` | which windows of the die the drc draws checked, and whether a GDS equals one known by its sha256 but for its dates of streaming |
 
 Each of the project's own checks runs a self-test that damages its input and must see it fail. `build/` is scratch and
 is never committed. `make picture` draws `runs/layout.png` (needs ImageMagick).

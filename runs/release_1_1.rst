@@ -173,38 +173,49 @@ below, run on this GDS, hold for the release GDS.
 DRC draws
 ---------
 
-The default draw inside ``make signoff`` and seeds 1 and 2 (``--only drc --seed N``, 3 threads each, 18:51 to
-about 19:24, in the same clone) passed on this GDS. Seeds 3 and 4 were started and stopped after a minute, to keep
-the project's checks on time; they did not run. ``scripts/drc_windows.py`` on the three draws::
+In the release run, the default draw inside ``make signoff`` and seeds 1 and 2 (``--only drc --seed N``, 3 threads
+each) passed and checked 172 windows. Seeds 3 and 4 were started there and stopped after a minute, so they did not
+run.
 
-   $PYTHON_EXE scripts/drc_windows.py 442.8 88.56 DEFAULT_RUN/drc SEED1/drc SEED2/drc
+On the GDS of the second rebuild, which equals the release GDS but for its date (above), the drc check ran again with
+the default draw and with seeds 1 to 39, each with ``--only drc``, its own ``--out`` and 3 threads, five at a time,
+from 23:28 to 01:39 (819 to 1,137 s a draw). Every one of the 40 draws passed, with no marker outside the rules that
+stock blocks break too (41,472 to 45,027 such markers a draw in 15 to 17 of those rules, which the check notes and
+does not judge). ``scripts/drc_windows.py`` on the 40 draws::
 
-   covered 172 of 405 windows (45 columns of 9.84 um by 9 rows of 9.84 um)
+   $PYTHON_EXE scripts/drc_windows.py 442.8 88.56 build/signoff/drc_seeddefault/drc build/signoff/drc_seed1/drc ... build/signoff/drc_seed39/drc
+
+   covered 313 of 405 windows (45 columns of 9.84 um by 9 rows of 9.84 um)
    map, north row first (# checked, . not checked):
-     y  78.72 .....#.########....#..##...#####.............
-     y  68.88 .........#.#.##..###..###.#.#.###.#..........
-     y  59.04 ........#...#....#.#........###.####.....#...
-     y  49.20 .....###.####.#...##..###...#.#.######.......
-     y  39.36 ....#.######..##.###..####.#.#####..######...
-     y  29.52 ...##########.#..#....####..#######.....#....
-     y  19.68 ....###########..##...##.###.#####.#.#.......
-     y   9.84 ....####.#######..##..###....#.###...........
-     y   0.00 .........#............##.#...##.##..#........
+     y  78.72 ..########################.########.....###.#
+     y  68.88 ##.#.#...#######.####.###############...#.#..
+     y  59.04 .#.#.#..#######..####.####.###############...
+     y  49.20 ...##################.####.###############.#.
+     y  39.36 ...#############.###.#####################.#.
+     y  29.52 ...############.#####.#######################
+     y  19.68 .#.#############.####.################..#.###
+     y   9.84 .###############.####.####..##########..#....
+     y   0.00 #.....######.#......#.####...#########.#.#...
    not checked, by row (columns counted from 0 at the west edge):
-     row 0: 36 of 45: 0 1 2 3 4 5 6 7 8 10 11 12 13 14 15 16 17 18 19 20 21 24 26 27 28 31 34 35 37 38 39 40 41 42 43 44
-     row 1: 25 of 45: 0 1 2 3 8 16 17 20 21 25 26 27 28 30 34 35 36 37 38 39 40 41 42 43 44
-     row 2: 20 of 45: 0 1 2 3 15 16 19 20 21 24 28 34 36 38 39 40 41 42 43 44
-     row 3: 21 of 45: 0 1 2 13 15 16 18 19 20 21 26 27 35 36 37 38 39 41 42 43 44
-     row 4: 17 of 45: 0 1 2 3 5 12 13 16 20 21 26 28 34 35 42 43 44
-     row 5: 24 of 45: 0 1 2 3 4 8 13 15 16 17 20 21 25 26 27 29 31 38 39 40 41 42 43 44
-     row 6: 33 of 45: 0 1 2 3 4 5 6 7 9 10 11 13 14 15 16 18 20 21 22 23 24 25 26 27 31 36 37 38 39 40 42 43 44
-     row 7: 29 of 45: 0 1 2 3 4 5 6 7 8 10 12 15 16 20 21 25 27 29 33 35 36 37 38 39 40 41 42 43 44
-     row 8: 28 of 45: 0 1 2 3 4 6 15 16 17 18 20 21 24 25 26 32 33 34 35 36 37 38 39 40 41 42 43 44
+     row 0: 21 of 45: 1 2 3 4 5 12 14 15 16 17 18 19 21 26 27 28 38 40 42 43 44
+     row 1: 11 of 45: 0 16 21 26 27 38 39 41 42 43 44
+     row 2: 7 of 45: 0 2 16 21 38 39 41
+     row 3: 5 of 45: 0 1 2 15 21
+     row 4: 7 of 45: 0 1 2 16 20 42 44
+     row 5: 7 of 45: 0 1 2 21 26 42 44
+     row 6: 12 of 45: 0 2 4 6 7 15 16 21 26 42 43 44
+     row 7: 13 of 45: 2 4 6 7 8 16 21 37 38 39 41 43 44
+     row 8: 9 of 45: 0 1 26 35 36 37 38 39 43
 
-The GDS of route 6 with the ECO of 5aa340f (``route6.rst``) differs from this one in the two clock buffers of the ECO
-(HB2xp67 there, BUFx2 here), their wires and what the ECO's routing and filling did around them; nine draws on it
-passed and checked 238 windows. Those draws are not counted for this GDS. So the windows that no run here checked
-on this GDS are listed above, and no run shows them clean.
+The default draw and seeds 1 and 2 checked the same 172 windows as in the release run (the script's map and list
+for those three folders equal the ones recorded there), and the default draw with seeds 1 to 8 checked 238, as on
+the nearly identical GDS of route 6, so the draws repeat with the seed. Coverage rose to 251 windows
+after 11 draws, 274 after 21, 295 after 31 and 313 after 40. The last ten draws added 19 windows and the last five 6,
+so further seeds were not run. Most of the 92 windows left lie in the west strip (columns 0 to 2), in the south row,
+at the east end (columns 37 to 44, with the exception queue macro in rows 5 to 7 of columns 42 and 43), and in
+columns 15, 16, 21 and 26, which lie on the three table banks. The bank and queue windows hold the macros' pins and
+the metal over them, which the deck saw only where a drawn window reached them. No run here shows those 92 windows
+clean.
 
 Hand-off views
 --------------
@@ -238,4 +249,17 @@ Continuous integration
    PASS ci-floorplan (90 s)
    PASS ci-early (121 s)
    ci: 848 s
+   6 passed, 0 failed
+
+On the second machine, ``.ci/run`` passed in a clean clone of 15f41af with an empty ``HOME``, beside the rebuild's
+placement (6 passed, 0 failed, 473 s), and again in a clean clone of f99ef1e, beside the window count of the DRC
+draws::
+
+   PASS model-check (28 s)
+   PASS signoff-front (138 s)
+   PASS unit (221 s)
+   PASS ci-flow (266 s)
+   PASS ci-floorplan (45 s)
+   PASS ci-early (63 s)
+   ci: 374 s
    6 passed, 0 failed

@@ -317,3 +317,15 @@ changed the design are beside this file.
      - 0 (router); SIGNOFF OPEN, 29 passed, outline goal open; record check passes
      - 10,025 (sign-off)
      - ``release_1_1.rst``
+   * - release 1.1, second machine
+     - b4cf6a3
+     - ``make gds`` in a clean clone of 15f41af with an empty build folder, then the drc check on 40 draws (the
+       default and seeds 1 to 39) of its GDS
+     - +1.7 (sign-off of the same database in release 1.1)
+     - 0
+     - +5.1 (same)
+     - 0
+     - 0 (router); database equal to the release 1.1 run's to the byte, GDS but for its date; 40 drc draws passed,
+       313 of 405 windows
+     - 10,025 (same)
+     - ``release_1_1.rst``

@@ -18,7 +18,8 @@ the GDS, ran the `signoff` command with every check in both modes, the project's
 ended with exit status 0 after 295 minutes (`runs/release_1_1.rst`), which the picture shows. Against release
 1.0 (tag v1.0), release 1.1 has the RTL of b4cf6a3, which lowers the energy per field at sparse load
 (`runs/power.rst`), and an ECO step that puts a clock buffer ahead of a port register clocked too early
-(`runs/route6.rst`).
+(`runs/route6.rst`). On a second machine, `make gds` in a clean clone of the tag gave the same final database to the
+byte, and a GDS that differs from the release GDS only in its date of streaming (`runs/release_1_1.rst`).
 
 The `signoff` command ended in SIGNOFF OPEN: 29 checks passed, and the only failure is the outline goal, which
 stands in `signoff/pending` (`runs/excerpts/signoff_release_1_1.txt`). With `--release`, which allows nothing open, it
@@ -48,7 +49,7 @@ the clean clone of 35cee59 (release 1.1). Release 1.0's figures are in `runs/rel
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,951 after synthesis, 70,474 routed (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 14.1 minutes at b054d54 |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 6.2 minutes at f99ef1e |
 
 SRAM power is an estimate from the macros' typical-only views and is left out of the ratios.
 
@@ -67,15 +68,16 @@ Closed:
 - The hand-off views include generated SDC, read back in OpenSTA with every endpoint constrained in both modes, and
   a short power report.
 - The review table holds the cases of the clock structure.
+- A clean clone of the tag rebuilds the release database to the byte on a second machine.
 
 Open:
 
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.1% against 52%) are both set by the
   upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal.
 - DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows. On the release 1.1 GDS
-  three draws passed and checked 172 of the 405 windows (`runs/release_1_1.rst`); nine draws on the nearly
-  identical GDS of route 6 passed and checked 238 (`runs/route6.rst`), and 21 draws on release 1.0 checked 274
-  (`runs/drc_coverage.rst`). The windows left unchecked are listed there.
+  40 draws (the default and seeds 1 to 39) passed and checked 313 of the 405 windows; the last ten added 19. The 92
+  windows left, most of them at the west and east ends, in the south row and over the table banks, are listed in
+  `runs/release_1_1.rst`, and no run shows them clean.
 - The setup margin is thinner than release 1.0's (+1.7 against +4.5 ps at SS), on the path from the digit reducer's
   held power flop into the exact-fraction predictor, which the RTL of b4cf6a3 made the flop drive directly.
 

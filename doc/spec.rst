@@ -104,15 +104,15 @@ fields behind would wait too long.
 
 For exact binary fractions we predict the second pass. The extractor marks a field as a candidate when it has 1 to 17
 significant digits and q is from -27 to -1. With at most 17 digits the quotient w / 5^-q has at most 55 bits, so the
-first product is always ambiguous when w is a multiple of 5^-q, and the model confirms it for every such q. The scaler tests that on w by the modular inverse: w
-is a multiple of 5^n when w times the inverse of 5^n modulo 2^57 is at most (2^57 - 1) / 5^n. The test takes edges 5
-and 6, and its result clears the ``in_tready`` flop at edge 7, so the beat at edge 8 is always refused. A predicted
-field always gets this hole of its own. We first let any idle input cycle repay a predicted slot as well, but the cycle
-model (``model/schedule.py``) showed deadline escalations at 75% and 90% load: an idle cycle's empty slot can reach the
-multiplier when no field is waiting, and the slot the second pass took is then never given back in time. That refused slot
-reaches the multiplier at edge 14, four cycles after the second pass took one at edge 10. In a column of exact
-fractions every field therefore waits four cycles in the issue queue and leaves at edge 20 at the latest. A field
-without significant digits is never a candidate, because its product is zero.
+first product is always ambiguous when w is a multiple of 5^-q, and the model confirms it for every such q. The scaler
+tests that on w by the modular inverse: w is a multiple of 5^n when w times the inverse of 5^n modulo 2^57 is at most
+(2^57 - 1) / 5^n. The test takes edges 5 and 6, and its result clears the ``in_tready`` flop at edge 7, so the beat at
+edge 8 is always refused. A predicted field always gets this hole of its own. We first let any idle input cycle repay
+a predicted slot as well, but the cycle model (``model/schedule.py``) showed deadline escalations at 75% and 90% load:
+an idle cycle's empty slot can reach the multiplier when no field is waiting, and the slot the second pass took is
+then never given back in time. That refused slot reaches the multiplier at edge 14, four cycles after the second pass
+took one at edge 10. In a column of exact fractions every field therefore waits four cycles in the issue queue and
+leaves at edge 20 at the latest. A field without significant digits is never a candidate, because its product is zero.
 
 Other second passes (fields with 18 or 19 digits, values near a halfway point) are found only at RND. Their slot is
 owed from the edge at which the second pass is granted and is repaid by the next edge without an accepted last beat

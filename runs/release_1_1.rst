@@ -263,3 +263,6 @@ draws::
    PASS ci-early (63 s)
    ci: 374 s
    6 passed, 0 failed
+
+In a clean clone of 9539e04 (the DRC records and two reflowed paragraphs), with nothing beside it, it passed again:
+6 passed, 0 failed, 335 s.

@@ -83,6 +83,17 @@ $(HANDOFF_DAMAGES:%=handoff_self_test_%): handoff_self_test_%: $(HANDOFF_WORK)/s
 	  $(HANDOFF_STA) flow/handoff/readback.tcl > $(HANDOFF_WORK)/logs/sdc_self_test_$*.log 2>&1; \
 	status=$$?; cat $(HANDOFF_WORK)/logs/sdc_self_test_$*.log; exit $$status
 
+# clock edges
+# The transition that the SDC's driving cell gives at each clock pin, one corner a session, from the hand-off views
+# alone. The integration notes' clock pin table takes them (scripts/pin_table.tcl).
+HANDOFF_CLOCK_EDGES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clock_edges_$(corner).txt)
+$(HANDOFF_WORK)/clock_edges_%.txt: $(HANDOFF_DIR)/npe_slice.v $(HANDOFF_DIR)/npe_slice_%.spef \
+    $(HANDOFF_DIR)/npe_slice_func.sdc flow/handoff/clock_edges.tcl
+	mkdir -p $(HANDOFF_WORK)/logs
+	HANDOFF_CORNER=$* HANDOFF_CLOCK_EDGES=$@ FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  sta -no_init -exit -threads 1 flow/handoff/clock_edges.tcl > $(HANDOFF_WORK)/logs/clock_edges_$*.log 2>&1; \
+	status=$$?; cat $(HANDOFF_WORK)/logs/clock_edges_$*.log; exit $$status
+
 # power report
 # Its sources are the logs of make power and make shares and the report of the sign-off command on this database,
 # so it fails until those have run.
@@ -103,7 +114,7 @@ power-report:
 # The checks run on every call, so a view that went missing or empty since the last run fails the target. The
 # checks' self-test, the read-back and its self-test run even when an earlier check failed, and the manifest is
 # written only when all pass.
-handoff: $(HANDOFF_VIEWS) power-report
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CLOCK_EDGES) power-report
 	mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/sdc
 	rm -f $(HANDOFF_DIR)/manifest.txt
 	status=0; \

@@ -1,0 +1,97 @@
+# Clock edge at the clock pins of npe_slice at one corner, from the hand-off views in plain OpenSTA
+#
+# The functional constraints drive every input, the clock pins included, from BUFx2_ASAP7_75t_R with no wire.
+# The chip's clock edge at each clock pin must be no slower than that, so this session reports the transition
+# (0 to 100%, as the kit's Liberty tables give it) that the driver gives at each clock pin with the pin's extracted
+# net. It reads only the hand-off netlist, SPEF and SDC and the kit's libraries, one corner a session, and writes
+# one line a clock and edge with the sha256 of each file that it read. It fails when a clock pin has no driving
+# cell, when a transition is missing or zero, or when a driver has no parasitics.
+
+set corner $::env(HANDOFF_CORNER)
+set views $::env(HANDOFF_DIR)
+set sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$views/npe_slice_func.sdc"}]
+set output $::env(HANDOFF_CLOCK_EDGES)
+set side [dict get {slow max fast min} $corner]
+set clocks {core_clk ring_clk}
+
+proc fail {text} {
+  puts "FAIL clock edges: $text"
+  exit 1
+}
+
+# one corner
+define_corners $corner
+suppress_msg 1212
+set process [dict get {slow SS fast FF} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram7_64x256.lib
+
+set netlist $views/npe_slice.v
+set spef $views/npe_slice_$corner.spef
+read_verilog $netlist
+link_design npe_slice
+read_spef $spef
+read_sdc $sdc
+
+# the driver
+# The SDC must name a driving cell on each clock pin: without one the pin's edge is ideal, and the figures would be
+# the SDC's input transition rather than the driver's.
+set file [open $sdc]
+set text [string map [list " \\\n    " " "] [read $file]]
+close $file
+foreach clock $clocks {
+  set driven 0
+  foreach line [split $text \n] {
+    if {![regexp {^set_driving_cell .*-lib_cell (\S+) .*\[get_ports (\{(.*)\}|(\S+))\]\s*$} $line -> cell -> braced bare]} {
+      continue
+    }
+    set ports [expr {$braced ne "" ? $braced : $bare}]
+    foreach port $ports {
+      if {[string match $port $clock]} { set driven 1; set driver $cell }
+    }
+  }
+  if {!$driven} { fail "$sdc names no driving cell on $clock" }
+}
+
+# every driver annotated, the clock pins' too
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "no parasitic annotation report to read"
+}
+if {$unannotated + $partial > 0} {
+  fail "$unannotated drivers without parasitics and $partial with part of them in $spef"
+}
+
+# transitions
+set lines {}
+lappend lines "# clock edges of npe_slice at $corner ($process), $side transitions in ps with $driver at each clock pin"
+foreach path [list $netlist $spef $sdc] {
+  lappend lines "# read [file tail $path] sha256 [lindex [exec sha256sum $path] 0]"
+}
+foreach clock $clocks {
+  set port [get_ports $clock]
+  foreach edge {rise fall} {
+    set slew [get_property $port slew_${side}_$edge]
+    if {![string is double -strict $slew] || $slew <= 0} {
+      fail "no $edge transition at $clock ($slew)"
+    }
+    lappend lines [format "%-8s %-4s %6.1f" $clock $edge $slew]
+  }
+}
+set file [open $output.new w]
+puts $file [join $lines \n]
+close $file
+file rename -force $output.new $output
+puts [join $lines \n]
+puts "PASS clock edges: $output"

@@ -1,11 +1,4 @@
-# Clock edge at the clock pins of npe_slice at one corner, from the hand-off views in plain OpenSTA
-#
-# The functional constraints drive every input, the clock pins included, from BUFx2_ASAP7_75t_R with no wire.
-# The chip's clock edge at each clock pin must be no slower than that, so this session reports the transition
-# (0 to 100%, as the kit's Liberty tables give it) that the driver gives at each clock pin with the pin's extracted
-# net. It reads only the hand-off netlist, SPEF and SDC and the kit's libraries, one corner a session, and writes
-# one line a clock and edge with the sha256 of each file that it read. It fails when a clock pin has no driving
-# cell, when a transition is missing or zero, or when a driver has no parasitics.
+# Clock edge at the clock pins of npe_slice at one corner, from the hand-off views
 
 set corner $::env(HANDOFF_CORNER)
 set views $::env(HANDOFF_DIR)
@@ -42,8 +35,8 @@ read_spef $spef
 read_sdc $sdc
 
 # the driver
-# The SDC must name a driving cell on each clock pin: without one the pin's edge is ideal, and the figures would be
-# the SDC's input transition rather than the driver's.
+# The chip's edge at a clock pin must be no slower than the SDC's driving cell gives into the pin's net, so that
+# is what we report. Without a driving cell on the pin the edge is ideal, which we refuse.
 set file [open $sdc]
 set text [string map [list " \\\n    " " "] [read $file]]
 close $file
@@ -74,6 +67,7 @@ if {$unannotated + $partial > 0} {
 }
 
 # transitions
+# Each line gives the transition at the pin as the Liberty tables define it, with the sha256 of each file read.
 set lines {}
 lappend lines "# clock edges of npe_slice at $corner ($process), $side transitions in ps with $driver at each clock pin"
 foreach path [list $netlist $spef $sdc] {

@@ -237,6 +237,49 @@ Hand-off views
    npe_slice_power.rst            3416  e361db977dee546230ea70b68d374c331d1943e243c59915c097043c83cf8716
 
 
+Sign-off again on the second machine
+------------------------------------
+
+The clone of the second rebuild was fast-forwarded to 4ff92ca, whose changes reach no flow stage (the clock edge
+script and its make rule, the pin table and records), and ``make signoff SIGNOFF_THREADS=6`` ran there on
+2026-12-24 from 02:51 to 03:48 (57 minutes), beside three to four DRC draws. Every flow stage was up to date by the
+content of its inputs, so the run started at the ``signoff`` command. It ended with exit status 0
+(``excerpts/signoff_second_machine_4ff92ca.txt``)::
+
+   SIGNOFF OPEN npe_slice (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+Every check gave the release run's result and item count. The record check passed 26 of 26 items against
+``signoff.csv``, and the project's checks gave the release figures: idle 9.78%, 25% load 37.24%, 98.37% gated,
+1.84% SLVT, the floorplan checks as before (utilization open as listed), the scan shift and four-state simulations
+and their self-tests. ``make handoff`` passed, with the SDC read-back at 0 failures in both modes at both corners
+and its four damages caught.
+
+The manifest equals the release run's for the LEF, both netlists, both SDC files and both Liberty views. The GDS
+differs by its date of streaming, each SPEF by its ``*DATE`` line (one byte shorter on a Thursday than on a
+Wednesday), and the power report by the commit it names.
+
+The new clock edge step (``flow/handoff/clock_edges.tcl``, one OpenSTA session a corner on the hand-off netlist, SPEF
+and functional SDC) read the transition that the SDC's ``BUFx2_ASAP7_75t_R`` gives at each clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS, rise and fall (ps)
+     - FF, rise and fall (ps)
+   * - ``core_clk``
+     - 74.3, 57.4
+     - 32.6, 28.7
+   * - ``ring_clk``
+     - 110.9, 82.7
+     - 47.4, 40.9
+
+The integration notes had 68 and 105 ps at SS and 30 ps at FF (rising edge, ``core_clk`` and ``ring_clk``) from
+an STA session on route 2, which no committed script made. The step was seen to fail on the hand-off SDC with its
+``set_driving_cell`` removed (``names no driving cell on core_clk``), and ``scripts/pin_table.tcl``, which now puts
+these figures in the notes' clock pin table, was seen to fail on a clock edge file that names a SPEF other than the
+manifest's. The rest of the generated part of the notes came out the same as from the release run.
+
 Continuous integration
 ----------------------
 

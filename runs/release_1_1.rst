@@ -255,8 +255,9 @@ and their self-tests. ``make handoff`` passed, with the SDC read-back at 0 failu
 and its four damages caught.
 
 The manifest equals the release run's for the LEF, both netlists, both SDC files and both Liberty views. The GDS
-differs by its date of streaming, each SPEF by its ``*DATE`` line (one byte shorter on a Thursday than on a
-Wednesday), and the power report by the commit it names.
+differs by its date of streaming, the power report by the commit it names, and each SPEF is one byte shorter. The
+release run's SPEF is not on this machine, so that difference was not traced; the SPEF's ``*DATE`` line names the
+day of writing, and Thursday is one letter shorter than Wednesday.
 
 The new clock edge step (``flow/handoff/clock_edges.tcl``, one OpenSTA session a corner on the hand-off netlist, SPEF
 and functional SDC) read the transition that the SDC's ``BUFx2_ASAP7_75t_R`` gives at each clock pin:

@@ -94,6 +94,17 @@ $(HANDOFF_WORK)/clock_edges_%.txt: $(HANDOFF_DIR)/npe_slice.v $(HANDOFF_DIR)/npe
 	  sta -no_init -exit -threads 1 flow/handoff/clock_edges.tcl > $(HANDOFF_WORK)/logs/clock_edges_$*.log 2>&1; \
 	status=$$?; cat $(HANDOFF_WORK)/logs/clock_edges_$*.log; exit $$status
 
+# clock-to-output at FF
+# The earliest and the latest path to each output, from an ideal clock edge as in the Liberty model, whose arcs are
+# the latest path only. The integration notes take them too.
+HANDOFF_CLOCK_TO_OUTPUT := $(HANDOFF_WORK)/clock_to_output_fast.txt
+$(HANDOFF_CLOCK_TO_OUTPUT): $(HANDOFF_DIR)/npe_slice.v $(HANDOFF_DIR)/npe_slice_fast.spef \
+    $(HANDOFF_DIR)/npe_slice_func.sdc flow/handoff/clock_to_output.tcl
+	mkdir -p $(HANDOFF_WORK)/logs
+	HANDOFF_CLOCK_TO_OUTPUT=$@ FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  sta -no_init -exit -threads 1 flow/handoff/clock_to_output.tcl > $(HANDOFF_WORK)/logs/clock_to_output.log 2>&1; \
+	status=$$?; tail -n 2 $(HANDOFF_WORK)/logs/clock_to_output.log; exit $$status
+
 # power report
 # Its sources are the logs of make power and make shares and the report of the sign-off command on this database,
 # so it fails until those have run.
@@ -114,7 +125,7 @@ power-report:
 # The checks run on every call, so a view that went missing or empty since the last run fails the target. The
 # checks' self-test, the read-back and its self-test run even when an earlier check failed, and the manifest is
 # written only when all pass.
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CLOCK_EDGES) power-report
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CLOCK_EDGES) $(HANDOFF_CLOCK_TO_OUTPUT) power-report
 	mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/sdc
 	rm -f $(HANDOFF_DIR)/manifest.txt
 	status=0; \

@@ -70,8 +70,9 @@ Closed:
 - The review table holds the cases of the clock structure.
 - A clean clone of the tag rebuilds the release database to the byte on a second machine, and `make signoff` there
   (at 4ff92ca) gave the release run's verdict, items and figures, with the hand-off views equal but for their dates.
-- The integration notes' clock edges at the clock pins come from a committed step of `make handoff` on the final
-  database (`flow/handoff/clock_edges.tcl`).
+- The integration notes' clock edges at the clock pins and the spread between the earliest and the latest
+  clock-to-output path at FF come from committed steps of `make handoff` on the final database
+  (`flow/handoff/clock_edges.tcl`, `flow/handoff/clock_to_output.tcl`).
 
 Open:
 
@@ -110,7 +111,7 @@ is required.
 | `make scan-shift`, `make four-state` | the scan shift simulation through every chain and the four-state reset simulation of the final netlist |
 | `make floorplan-final` | the floorplan and scan targets (utilization, outline, keep-outs, pins, macros, chains, layers) on the final database |
 | `make power`, `make shares` | the power ratios from the testbench's activity, and the gated-flop and SLVT shares |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner, SDC, a manifest; the SDC read-back and the clock edges at the clock pins |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner, SDC, a manifest; the SDC read-back, the clock edges at the clock pins and the clock-to-output spread |
 | `tb/run_bench.sh` | the slice testbench on the RTL |
 | `python3 model/check_model.py`, `python3 model/make_cases.py` | the reference model's checks, and the table and vectors |
 | `$PYTHON_EXE scripts/drc_windows.py`, `$PYTHON_EXE scripts/gds_dates.py` | which windows of the die the drc draws checked, and whether a GDS equals one known by its sha256 but for its dates of streaming |

@@ -11,10 +11,12 @@ shapes: a cut window also holds shapes that cross its edge, so its bounding box 
 
 Usage: DRC_WINDOWS_JOBS=4 $PYTHON_EXE scripts/drc_windows.py DIE_WIDTH DIE_HEIGHT RUN_FOLDER [RUN_FOLDER ...]
 It fails when a folder has no window files, a file cannot be read or holds no shapes, or no square contains
-most of a file's shapes.
+most of a file's shapes. The window found for each file is kept in drc_windows.cache in its folder, keyed by the
+file's sha256 and the grid, and reused while both are unchanged.
 """
 
 import glob
+import hashlib
 import math
 import multiprocessing
 import os
@@ -76,16 +78,40 @@ def main():
     width, height = float(sys.argv[1]), float(sys.argv[2])
     columns, rows = math.ceil(width / WINDOW - 1e-9), math.ceil(height / WINDOW - 1e-9)
     pitch_x, pitch_y = width / columns, height / rows
+    grid = f"{columns}x{rows}/{pitch_x:.6f}x{pitch_y:.6f}"
     covered = {}
     for folder in sys.argv[3:]:
         files = sorted(glob.glob(os.path.join(folder, "**", "window*.gds"), recursive=True))
         if not files:
             fail(f"{folder}: no window*.gds files")
-        try:
-            with multiprocessing.Pool(int(os.environ.get("DRC_WINDOWS_JOBS", "4"))) as pool:
-                windows = set(pool.starmap(window_of, [(path, columns, rows, pitch_x, pitch_y) for path in files]))
-        except Miss as miss:
-            fail(str(miss))
+
+        # cache
+        cache_path = os.path.join(folder, "drc_windows.cache")
+        cache = {}
+        if os.path.exists(cache_path):
+            with open(cache_path) as cache_file:
+                for line in cache_file:
+                    fields = line.split()
+                    if len(fields) == 4 and fields[1] == grid:
+                        cache[fields[0]] = (int(fields[2]), int(fields[3]))
+        digests = {}
+        for path in files:
+            with open(path, "rb") as gds:
+                digests[path] = hashlib.sha256(gds.read()).hexdigest()
+        found = {path: cache[digests[path]] for path in files if digests[path] in cache}
+        missing = [path for path in files if path not in found]
+        if missing:
+            try:
+                with multiprocessing.Pool(int(os.environ.get("DRC_WINDOWS_JOBS", "4"))) as pool:
+                    found.update(zip(missing, pool.starmap(
+                        window_of, [(path, columns, rows, pitch_x, pitch_y) for path in missing])))
+            except Miss as miss:
+                fail(str(miss))
+            with open(cache_path + ".new", "w") as cache_file:
+                for path in files:
+                    cache_file.write(f"{digests[path]} {grid} {found[path][0]} {found[path][1]}\n")
+            os.replace(cache_path + ".new", cache_path)
+        windows = set(found.values())
         if len(windows) != len(files):
             fail(f"{folder}: {len(files)} files give {len(windows)} distinct windows")
         for window in windows:

@@ -281,6 +281,16 @@ an STA session on route 2, which no committed script made. The step was seen to 
 these figures in the notes' clock pin table, was seen to fail on a clock edge file that names a SPEF other than the
 manifest's. The rest of the generated part of the notes came out the same as from the release run.
 
+A second new step, ``flow/handoff/clock_to_output.tcl``, reads the earliest and the latest path from an ideal clock
+edge to each of the 101 outputs at FF, with the hand-off SDC less its driving cell and without derates, which is how
+the Liberty model is written. Its latest path equals the model's arc at the SDC's 4 fF load within 2 ps
+(``in_tready`` 444.5 ps against 444.8 ps read off the fall table, ``out_tvalid`` 370.0 against 371.9 ps). The spread
+between the two is 148.4 ps at ``in_tready``, 99.6 ps at ``out_tvalid``, 29.8 ps at ``scan_out[5]`` and at most
+14.4 ps on the data outputs, 13.6 ps in the median. The integration notes had 93 and 61 ps from the first routed
+database. The step was seen to fail on an SDC without its driving cell and on one whose output delays leave
+``out_tvalid`` out (``no min path to out_tvalid``). ``make handoff`` at 500813d, with this step, passed from 04:03 to
+04:12, and the pin table it feeds left the notes as committed.
+
 Continuous integration
 ----------------------
 

@@ -23,6 +23,7 @@ import os
 import sys
 
 import klayout.db as db
+import numpy
 
 WINDOW = 10.0
 GROW = 0.6
@@ -38,6 +39,7 @@ def fail(message):
 
 
 def shapes_of(path):
+    """Bounding boxes (left, bottom, right, top in um) of every polygon, box and path of the file's top cell."""
     layout = db.Layout()
     try:
         layout.read(path)
@@ -46,25 +48,30 @@ def shapes_of(path):
     tops = layout.top_cells()
     if len(tops) != 1:
         raise Miss(f"{path}: {len(tops)} top cells")
-    shapes = db.Region()
-    shapes.merged_semantics = False
+    boxes = []
     for layer in layout.layer_indexes():
-        shapes.insert(db.Region(tops[0].begin_shapes_rec(layer)))
-    if shapes.is_empty():
+        shapes = tops[0].begin_shapes_rec(layer)
+        while not shapes.at_end():
+            shape = shapes.shape()
+            if shape.is_polygon() or shape.is_box() or shape.is_path() or shape.is_simple_polygon():
+                box = shape.bbox().transformed(shapes.trans())
+                boxes.append((box.left, box.bottom, box.right, box.top))
+            shapes.next()
+    if not boxes:
         raise Miss(f"{path}: no shapes")
-    return layout.dbu, shapes
+    return numpy.array(boxes, dtype=float) * layout.dbu
 
 
 def window_of(path, columns, rows, pitch_x, pitch_y):
-    dbu, shapes = shapes_of(path)
-    total = shapes.count()
-    box = shapes.bbox().to_dtype(dbu)
+    boxes = shapes_of(path)
+    total = len(boxes)
+    left, bottom, right, top = boxes[:, 0].min(), boxes[:, 1].min(), boxes[:, 2].max(), boxes[:, 3].max()
     best, best_count = None, 0
-    for column in range(max(0, int(box.left // pitch_x) - 1), min(columns, int(box.right // pitch_x) + 2)):
-        for row in range(max(0, int(box.bottom // pitch_y) - 1), min(rows, int(box.top // pitch_y) + 2)):
-            square = db.DBox(column * pitch_x - GROW, row * pitch_y - GROW,
-                             (column + 1) * pitch_x + GROW, (row + 1) * pitch_y + GROW)
-            count = shapes.inside(db.Region(square.to_itype(dbu))).count()
+    for column in range(max(0, int(left // pitch_x) - 1), min(columns, int(right // pitch_x) + 2)):
+        for row in range(max(0, int(bottom // pitch_y) - 1), min(rows, int(top // pitch_y) + 2)):
+            inside = ((boxes[:, 0] >= column * pitch_x - GROW) & (boxes[:, 1] >= row * pitch_y - GROW)
+                      & (boxes[:, 2] <= (column + 1) * pitch_x + GROW) & (boxes[:, 3] <= (row + 1) * pitch_y + GROW))
+            count = int(inside.sum())
             if count > best_count:
                 best, best_count = (column, row), count
     if best is None or 2 * best_count <= total:

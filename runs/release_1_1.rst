@@ -210,12 +210,43 @@ does not judge). ``scripts/drc_windows.py`` on the 40 draws::
 The default draw and seeds 1 and 2 checked the same 172 windows as in the release run (the script's map and list
 for those three folders equal the ones recorded there), and the default draw with seeds 1 to 8 checked 238, as on
 the nearly identical GDS of route 6, so the draws repeat with the seed. Coverage rose to 251 windows
-after 11 draws, 274 after 21, 295 after 31 and 313 after 40. The last ten draws added 19 windows and the last five 6,
-so further seeds were not run. Most of the 92 windows left lie in the west strip (columns 0 to 2), in the south row,
-at the east end (columns 37 to 44, with the exception queue macro in rows 5 to 7 of columns 42 and 43), and in
-columns 15, 16, 21 and 26, which lie on the three table banks. The bank and queue windows hold the macros' pins and
-the metal over them, which the deck saw only where a drawn window reached them. No run here shows those 92 windows
-clean.
+after 11 draws, 274 after 21, 295 after 31 and 313 after 40. The last ten draws added 19 windows and the last five 6.
+
+Seeds 40 to 79 then ran on the same GDS on 2026-12-24 from 02:31 to 06:01, the same way, three to five at a time
+(1,006 to 1,387 s a draw). Each passed, with 40,082 to 45,478 markers a draw in 15 to 17 of the rules that stock
+blocks break too. The window count, now with a cache of each file's window in its run folder (commit a503b7f, which
+gave the same window for every file of 13 draws as the earlier version), on all 80 draws::
+
+   $PYTHON_EXE scripts/drc_windows.py 442.8 88.56 build/signoff/drc_seeddefault/drc build/signoff/drc_seed1/drc ... build/signoff/drc_seed79/drc
+
+   covered 341 of 405 windows (45 columns of 9.84 um by 9 rows of 9.84 um)
+   map, north row first (# checked, . not checked):
+     y  78.72 .##################################.#.#####.#
+     y  68.88 ##.#.#.#########.####.###############.###.#.#
+     y  59.04 ##.#.#..#######..#########.###############...
+     y  49.20 ...##################.####.###############.##
+     y  39.36 ...#################.#####################.#.
+     y  29.52 ..###########################################
+     y  19.68 .#.#############.############################
+     y   9.84 .###############.####.####..###########.#....
+     y   0.00 #.....########.#..###.####.#.#########.###...
+   not checked, by row (columns counted from 0 at the west edge):
+     row 0: 15 of 45: 1 2 3 4 5 14 16 17 21 26 28 38 42 43 44
+     row 1: 10 of 45: 0 16 21 26 27 39 41 42 43 44
+     row 2: 3 of 45: 0 2 16
+     row 3: 2 of 45: 0 1
+     row 4: 6 of 45: 0 1 2 20 42 44
+     row 5: 6 of 45: 0 1 2 21 26 42
+     row 6: 10 of 45: 2 4 6 7 15 16 26 42 43 44
+     row 7: 8 of 45: 2 4 6 16 21 37 41 43
+     row 8: 4 of 45: 0 35 37 43
+
+The count ran to the same 313 windows after the first 40 draws, then 319 after 50, 328 after 60, 334 after 70 and
+341 after 80, so the last ten draws added 7. The draw favours windows that hold many signal wires, and the windows
+left hold few: most lie in the west strip (columns 0 to 2), in the south row, at the east end (columns 37 to 44,
+with the exception queue macro in rows 5 to 7 of columns 42 and 43), and in columns 15, 16, 21 and 26, which lie on
+the three table banks. The bank and queue windows hold the macros' pins and the metal over them, which the deck saw
+only where a drawn window reached them. No run here shows those 64 windows clean.
 
 Hand-off views
 --------------
@@ -320,3 +351,6 @@ draws::
 
 In a clean clone of 9539e04 (the DRC records and two reflowed paragraphs), with nothing beside it, it passed again:
 6 passed, 0 failed, 335 s.
+
+In clean clones of b2eb5d4 (the clock edge step) and 8de3d63 (the clock-to-output step and the faster window
+count), each beside DRC draws, it passed with 6 passed, 0 failed, in 495 s and 455 s.

@@ -49,7 +49,7 @@ the clean clone of 35cee59 (release 1.1). Release 1.0's figures are in `runs/rel
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,951 after synthesis, 70,474 routed (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 5.6 minutes at 9539e04 |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 7.6 minutes at 8de3d63 |
 
 SRAM power is an estimate from the macros' typical-only views and is left out of the ratios.
 
@@ -78,10 +78,10 @@ Open:
 
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.1% against 52%) are both set by the
   upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal.
-- DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows. On the release 1.1 GDS
-  40 draws (the default and seeds 1 to 39) passed and checked 313 of the 405 windows; the last ten added 19. The 92
-  windows left, most of them at the west and east ends, in the south row and over the table banks, are listed in
-  `runs/release_1_1.rst`, and no run shows them clean.
+- DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows, favouring windows with
+  many signal wires. On the release 1.1 GDS 80 draws (the default and seeds 1 to 79) passed and checked 341 of the
+  405 windows; the last ten added 7. The 64 windows left, most of them at the west and east ends, in the south row
+  and over the table banks, are listed in `runs/release_1_1.rst`, and no run shows them clean.
 - The setup margin is thinner than release 1.0's (+1.7 against +4.5 ps at SS), on the path from the digit reducer's
   held power flop into the exact-fraction predictor, which the RTL of b4cf6a3 made the flop drive directly.
 

@@ -212,41 +212,41 @@ for those three folders equal the ones recorded there), and the default draw wit
 the nearly identical GDS of route 6, so the draws repeat with the seed. Coverage rose to 251 windows
 after 11 draws, 274 after 21, 295 after 31 and 313 after 40. The last ten draws added 19 windows and the last five 6.
 
-Seeds 40 to 79 then ran on the same GDS on 2026-12-24 from 02:31 to 06:01, the same way, three to five at a time
-(1,006 to 1,387 s a draw). Each passed, with 40,082 to 45,478 markers a draw in 15 to 17 of the rules that stock
+Seeds 40 to 99 then ran on the same GDS on 2026-12-24 from 02:31 to 07:18, the same way, three to five at a time
+(946 to 1,387 s a draw). Each passed, with 40,082 to 45,595 markers a draw in 15 to 17 of the rules that stock
 blocks break too. The window count, now with a cache of each file's window in its run folder (commit a503b7f, which
-gave the same window for every file of 13 draws as the earlier version), on all 80 draws::
+gave the same window for every file of 13 draws as the earlier version), on all 100 draws::
 
-   $PYTHON_EXE scripts/drc_windows.py 442.8 88.56 build/signoff/drc_seeddefault/drc build/signoff/drc_seed1/drc ... build/signoff/drc_seed79/drc
+   $PYTHON_EXE scripts/drc_windows.py 442.8 88.56 build/signoff/drc_seeddefault/drc build/signoff/drc_seed1/drc ... build/signoff/drc_seed99/drc
 
-   covered 341 of 405 windows (45 columns of 9.84 um by 9 rows of 9.84 um)
+   covered 356 of 405 windows (45 columns of 9.84 um by 9 rows of 9.84 um)
    map, north row first (# checked, . not checked):
      y  78.72 .##################################.#.#####.#
-     y  68.88 ##.#.#.#########.####.###############.###.#.#
-     y  59.04 ##.#.#..#######..#########.###############...
-     y  49.20 ...##################.####.###############.##
-     y  39.36 ...#################.#####################.#.
+     y  68.88 ##.#.#.#########.####.###############.#####.#
+     y  59.04 ##.###..#######..#########.###############..#
+     y  49.20 #..#######################.##################
+     y  39.36 ...#######################################.#.
      y  29.52 ..###########################################
-     y  19.68 .#.#############.############################
-     y   9.84 .###############.####.####..###########.#....
-     y   0.00 #.....########.#..###.####.#.#########.###...
+     y  19.68 .############################################
+     y   9.84 .###############.####.####.##############.#.#
+     y   0.00 ##....########.#..###.####.#.#########.####..
    not checked, by row (columns counted from 0 at the west edge):
-     row 0: 15 of 45: 1 2 3 4 5 14 16 17 21 26 28 38 42 43 44
-     row 1: 10 of 45: 0 16 21 26 27 39 41 42 43 44
-     row 2: 3 of 45: 0 2 16
+     row 0: 13 of 45: 2 3 4 5 14 16 17 21 26 28 38 43 44
+     row 1: 6 of 45: 0 16 21 26 41 43
+     row 2: 1 of 45: 0
      row 3: 2 of 45: 0 1
-     row 4: 6 of 45: 0 1 2 20 42 44
-     row 5: 6 of 45: 0 1 2 21 26 42
-     row 6: 10 of 45: 2 4 6 7 15 16 26 42 43 44
-     row 7: 8 of 45: 2 4 6 16 21 37 41 43
+     row 4: 5 of 45: 0 1 2 42 44
+     row 5: 3 of 45: 1 2 26
+     row 6: 8 of 45: 2 6 7 15 16 26 42 43
+     row 7: 7 of 45: 2 4 6 16 21 37 43
      row 8: 4 of 45: 0 35 37 43
 
-The count ran to the same 313 windows after the first 40 draws, then 319 after 50, 328 after 60, 334 after 70 and
-341 after 80, so the last ten draws added 7. The draw favours windows that hold many signal wires, and the windows
-left hold few: most lie in the west strip (columns 0 to 2), in the south row, at the east end (columns 37 to 44,
-with the exception queue macro in rows 5 to 7 of columns 42 and 43), and in columns 15, 16, 21 and 26, which lie on
-the three table banks. The bank and queue windows hold the macros' pins and the metal over them, which the deck saw
-only where a drawn window reached them. No run here shows those 64 windows clean.
+The count ran to the same 313 windows after the first 40 draws, then 319 after 50, 328 after 60, 334 after 70, 341
+after 80, 346 after 90 and 356 after 100, so the last ten draws added 10. The draw favours windows that hold many
+signal wires, and the windows left hold few: most lie in the west strip (columns 0 to 2), in the south row, at the
+east end (columns 35 to 44, with the exception queue macro in rows 5 to 7 of columns 42 and 43), and in columns 15,
+16, 21 and 26, which lie on the three table banks. The bank and queue windows hold the macros' pins and the metal
+over them, which the deck saw only where a drawn window reached them. No run here shows those 49 windows clean.
 
 Hand-off views
 --------------

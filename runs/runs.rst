@@ -331,13 +331,13 @@ changed the design are beside this file.
      - ``release_1_1.rst``
    * - release 1.1, second machine, sign-off again
      - b4cf6a3
-     - ``make signoff`` at 4ff92ca on the second machine's database (every stage up to date), then seeds 40 to 79 of
+     - ``make signoff`` at 4ff92ca on the second machine's database (every stage up to date), and seeds 40 to 99 of
        the drc check
      - +1.7 (sign-off)
      - 0
      - +5.1 (sign-off)
      - 0
-     - 0 (router); SIGNOFF OPEN, 29 passed, outline goal open; record check passes; 80 drc draws passed, 341 of 405
-       windows
+     - 0 (router); SIGNOFF OPEN, 29 passed, outline goal open; record check passes; 100 drc draws passed, 356 of
+       405 windows
      - 10,025 (sign-off)
      - ``release_1_1.rst``

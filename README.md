@@ -79,8 +79,8 @@ Open:
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.1% against 52%) are both set by the
   upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal.
 - DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows, favouring windows with
-  many signal wires. On the release 1.1 GDS 80 draws (the default and seeds 1 to 79) passed and checked 341 of the
-  405 windows; the last ten added 7. The 64 windows left, most of them at the west and east ends, in the south row
+  many signal wires. On the release 1.1 GDS 100 draws (the default and seeds 1 to 99) passed and checked 356 of the
+  405 windows; the last ten added 10. The 49 windows left, most of them at the west and east ends, in the south row
   and over the table banks, are listed in `runs/release_1_1.rst`, and no run shows them clean.
 - The setup margin is thinner than release 1.0's (+1.7 against +4.5 ps at SS), on the path from the digit reducer's
   held power flop into the exact-fraction predictor, which the RTL of b4cf6a3 made the flop drive directly.

@@ -322,6 +322,19 @@ database. The step was seen to fail on an SDC without its driving cell and on on
 ``out_tvalid`` out (``no min path to out_tvalid``). ``make handoff`` at 500813d, with this step, passed from 04:03 to
 04:12, and the pin table it feeds left the notes as committed.
 
+The last figures of the notes that were kept by hand (the worst port hold slack at FF, the IR-drop share left to the
+chip, the scan load time and the clock-to-output spread quoted in the text) now come from the generated part. The
+flow's port slack files for the SDC read-back (``flow/handoff/slack.tcl``) head their figures with the sha256 of the
+database and of both SPEF files, and ``scripts/pin_table.tcl`` takes them only when these match the database and the
+hand-off manifest. It adds a port slack table (worst setup slack at SS and hold slack at FF of each bus, functional
+mode), the scan load time of each chain at the shift SDC's clock period, and the share of the IR-drop limit that
+each rail leaves to the chip's grid. The text quotes none of these figures any more. ``make handoff`` with the
+changed steps, on the release 1.1 database, passed (07:37 to 07:51 on 2026-12-24): the hand-off SDC files came out
+the same to the byte, all four read-backs and their self-tests passed, and the new table gives 7.1 ps at
+``ring_in_data[7]`` and 38.1 ps at ``out_tdata[47]``, the figures that the text quoted. The script was seen to fail
+on a slack file whose database hash was altered (``is not from build/flow/6_final.odb``), on one without a SPEF
+line (``names 2 files read, 3 expected``) and on one without a port (``no hold figure for in_tkeep[5]``).
+
 Continuous integration
 ----------------------
 

@@ -34,9 +34,9 @@ set manifest [read_file $handoff/manifest.txt]
 if {![regexp {\(sha256 ([0-9a-f]{64})\)} $manifest -> handoff_sha] || $handoff_sha ne $database_sha} {
   fail "$handoff/manifest.txt does not name $database ($database_sha)"
 }
-foreach corner {slow fast} {
-  set view $handoff/npe_slice_$corner.lib
-  if {![regexp "npe_slice_$corner.lib +\\d+ +(\[0-9a-f\]{64})" $manifest -> listed]
+foreach name {npe_slice_slow.lib npe_slice_fast.lib npe_slice_shift.sdc} {
+  set view $handoff/$name
+  if {![regexp "[string map {. \\.} $name] +\\d+ +(\[0-9a-f\]{64})" $manifest -> listed]
       || $listed ne [lindex [exec sha256sum $view] 0]} {
     fail "$view differs from the one listed in $handoff/manifest.txt"
   }
@@ -174,10 +174,15 @@ proc clock_port {net} {
   }
   return ""
 }
+set shift_periods [dict create]
+foreach {-> clock period} [regexp -all -inline -line {^create_clock -name (\w+) -period ([\d.]+) } \
+    [read_file $handoff/npe_slice_shift.sdc]] {
+  dict set shift_periods $clock $period
+}
 set chain_text [string trim [read_file $chains_file]]
 set lines {}
 lappend lines ".. list-table::" "   :header-rows: 1" ""
-lappend lines "   * - Chain" "     - Flops" "     - Clock" "     - Pins"
+lappend lines "   * - Chain" "     - Flops" "     - Clock" "     - Pins" "     - Load time at the shift SDC's period (us)"
 set chain 0
 foreach chain_line [split $chain_text "\n"] {
   set clocks {}
@@ -189,8 +194,12 @@ foreach chain_line [split $chain_text "\n"] {
   }
   set clocks [lsort -unique $clocks]
   if {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} { fail "chain $chain has the clocks {$clocks}" }
+  if {![dict exists $shift_periods [lindex $clocks 0]]} {
+    fail "no clock [lindex $clocks 0] in $handoff/npe_slice_shift.sdc"
+  }
+  set load [expr {[llength $chain_line] * [dict get $shift_periods [lindex $clocks 0]] / 1e6}]
   lappend lines "   * - $chain" "     - [llength $chain_line]" "     - ``[lindex $clocks 0]``" \
-    "     - ``scan_in\[$chain\]`` to ``scan_out\[$chain\]``"
+    "     - ``scan_in\[$chain\]`` to ``scan_out\[$chain\]``" "     - [format %.2f $load]"
   incr chain
 }
 if {$chain != 8} { fail "$chains_file holds $chain chains, 8 expected" }
@@ -308,16 +317,86 @@ foreach bus [lsort -dictionary [dict keys $buses]] {
 lappend lines "" "The median spread over the [llength $spreads] output pins is [format %.1f $median] ps." ""
 set output_lines $lines
 
+# port slack
+# The flow's final timing session on the database and the hand-off SPEF wrote each port's worst slack for the SDC
+# read-back, which matched it group by group within 1 ps. One row a bus, functional mode.
+proc flow_figures {path database database_sha manifest} {
+  set figures [dict create]
+  set reads 0
+  foreach line [split [string trim [read_file $path]] \n] {
+    lassign $line kind name value
+    switch $kind {
+      read {
+        if {$name eq [file tail $database]} {
+          if {$value ne $database_sha} { fail "$path is not from $database" }
+        } elseif {![regexp "\n[string map {. \\.} $name] +\\d+ +(\[0-9a-f\]{64})" $manifest -> listed]
+            || $listed ne $value} {
+          fail "$path read a $name that is not the one in the hand-off manifest"
+        }
+        incr reads
+      }
+      port { dict set figures $name $value }
+      group - endpoint {}
+      default { fail "$path: unread line '$line'" }
+    }
+  }
+  if {$reads != 3} { fail "$path names $reads files read, 3 expected" }
+  if {![dict size $figures]} { fail "$path holds no port figures" }
+  return $figures
+}
+set setup_figures [flow_figures $handoff_work/sdc/flow_func_slow.txt $database $database_sha $manifest]
+set hold_figures [flow_figures $handoff_work/sdc/flow_func_fast.txt $database $database_sha $manifest]
+set buses [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  set port [$bterm getName]
+  if {$port in {core_clk ring_clk}} continue
+  set bus [regsub {\[\d+\]$} $port ""]
+  if {![dict exists $buses $bus]} {
+    dict set buses $bus [dict create direction [string tolower [$bterm getIoType]] count 0 setup {} hold {}]
+  }
+  dict set buses $bus count [expr {[dict get $buses $bus count] + 1}]
+  foreach {side figures} [list setup $setup_figures hold $hold_figures] {
+    if {![dict exists $figures $port]} { fail "no $side figure for $port" }
+    set value [dict get $figures $port]
+    if {$value in {none constant}} continue
+    if {![string is double -strict $value]} { fail "$port: unread $side figure '$value'" }
+    set worst [dict get $buses $bus $side]
+    if {$worst eq "" || $value < [lindex $worst 0]} { dict set buses $bus $side [list $value $port] }
+  }
+}
+proc worst_cell {worst count} {
+  if {$worst eq ""} { return "no timed path" }
+  lassign $worst value port
+  return [expr {$count > 1 ? "[format %.1f $value] (``$port``)" : [format %.1f $value]}]
+}
+set lines {}
+lappend lines "Functional mode, from the flow's final timing session on the database and the hand-off SPEF, which the" \
+  "SDC read-back matched within 1 ps for every port group." ""
+lappend lines ".. list-table::" "   :header-rows: 1" ""
+lappend lines "   * - Pins" "     - Direction" "     - Count" "     - Worst setup slack at SS (ps)" \
+  "     - Worst hold slack at FF (ps)"
+foreach bus [lsort -dictionary [dict keys $buses]] {
+  lappend lines "   * - ``$bus``" "     - [dict get $buses $bus direction]" "     - [dict get $buses $bus count]" \
+    "     - [worst_cell [dict get $buses $bus setup] [dict get $buses $bus count]]" \
+    "     - [worst_cell [dict get $buses $bus hold] [dict get $buses $bus count]]"
+}
+lappend lines ""
+set port_lines $lines
+
 # static IR drop
 set lines {}
 lappend lines ".. list-table::" "   :header-rows: 1" ""
-lappend lines "   * - Rail" "     - Worst drop" "     - Limit"
+lappend lines "   * - Rail" "     - Worst drop" "     - Limit" "     - Left for the chip's grid up to the M9 straps"
 foreach net {VDD VSS} {
   set pattern {"name": "drop/NET",\s*"status": "\w+",\s*"text": "([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at}
   if {![regexp [string map [list NET $net] $pattern] $report -> percent limit millivolts]} {
     fail "no IR drop of $net in the sign-off report"
   }
-  lappend lines "   * - $net" "     - [format %.2f $percent]% ([format %.2f $millivolts] mV)" "     - $limit% for the slice and the chip together"
+  set left [expr {$limit - $percent}]
+  lappend lines "   * - $net" "     - [format %.2f $percent]% ([format %.2f $millivolts] mV)" \
+    "     - $limit% for the slice and the chip together" \
+    "     - [format %.2f $left]% ([format %.1f [expr {$millivolts * $left / $percent}]] mV)"
 }
 lappend lines ""
 set drop_lines $lines
@@ -334,10 +413,11 @@ if {$first < 0 || $last < $first} { fail "$doc has no '$begin' and '$end' marker
 set part [list $begin "" \
   "This part is generated by ``scripts/pin_table.tcl`` from ``$database``" \
   "(sha256 ``[string range $database_sha 0 15]...``), its hand-off views in ``$handoff``, the figures that" \
-  "``flow/handoff/clock_edges.tcl`` and ``clock_to_output.tcl`` read from those views, and the sign-off report" \
-  "``$signoff_report``. Rerun the script after a rebuild rather than editing it." ""]
+  "``flow/handoff/clock_edges.tcl`` and ``clock_to_output.tcl`` read from those views, the flow's port slack" \
+  "for the SDC read-back, and the sign-off report ``$signoff_report``." \
+  "Rerun the script after a rebuild rather than editing it." ""]
 foreach {title body} [list Outline $outline_lines "Signal pins" $pin_lines "Supply pins" $supply_lines \
-    "Clock pins" $clock_lines "Clock-to-output at FF" $output_lines "Scan chains" $chain_lines \
+    "Clock pins" $clock_lines "Port slack" $port_lines "Clock-to-output at FF" $output_lines "Scan chains" $chain_lines \
     "Static IR drop" $drop_lines] {
   lappend part $title [string repeat ~ [string length $title]] "" {*}$body
 }

@@ -100,6 +100,7 @@ foreach line [split [string trim [read $file]] \n] {
     group { dict set flow_groups $name $value }
     port { dict set flow_ports $name $value }
     endpoint { dict set flow_unconstrained $name 1 }
+    read {}
     default { error "$flow_figures: unparsed line '$line'" }
   }
 }

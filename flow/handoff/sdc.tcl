@@ -215,7 +215,8 @@ set unconstrained [unconstrained_endpoints]
 foreach {corner side} {slow max fast min} {
   set figures $::env(HANDOFF_WORK)/sdc/flow_${mode}_$corner.txt
   file mkdir [file dirname $figures]
-  write_figures $figures.new [slack_figures $corner $side] $unconstrained
+  write_figures $figures.new [slack_figures $corner $side] $unconstrained \
+    [list $::env(HANDOFF_DB) $views/npe_slice_slow.spef $views/npe_slice_fast.spef]
   file rename -force $figures.new $figures
   puts "sdc slack: $mode $corner, [llength $unconstrained] unconstrained endpoints, figures in $figures"
 }

@@ -91,8 +91,11 @@ proc unconstrained_endpoints {} {
   return $unconstrained
 }
 
-proc write_figures {path figures unconstrained} {
+# The files that the session read head the figures with their sha256, so that a later reader can tell which
+# database they describe.
+proc write_figures {path figures unconstrained reads} {
   set file [open $path w]
+  foreach read $reads { puts $file [list read [file tail $read] [lindex [exec sha256sum $read] 0]] }
   dict for {name value} [dict get $figures groups] { puts $file [list group $name $value] }
   dict for {name value} [dict get $figures ports] { puts $file [list port $name $value] }
   foreach name $unconstrained { puts $file [list endpoint $name] }

@@ -70,9 +70,9 @@ Closed:
 - The review table holds the cases of the clock structure.
 - A clean clone of the tag rebuilds the release database to the byte on a second machine, and `make signoff` there
   (at 4ff92ca) gave the release run's verdict, items and figures, with the hand-off views equal but for their dates.
-- The integration notes' clock edges at the clock pins and the spread between the earliest and the latest
-  clock-to-output path at FF come from committed steps of `make handoff` on the final database
-  (`flow/handoff/clock_edges.tcl`, `flow/handoff/clock_to_output.tcl`).
+- Every layout figure of the integration notes is generated from the final database and its hand-off steps
+  (`scripts/pin_table.tcl`), the clock edges at the clock pins, the clock-to-output spread at FF, the port slack, the
+  IR-drop share left to the chip and the scan load time among them, and the text quotes none by hand.
 
 Open:
 

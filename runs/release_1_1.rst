@@ -248,6 +248,42 @@ east end (columns 35 to 44, with the exception queue macro in rows 5 to 7 of col
 16, 21 and 26, which lie on the three table banks. The bank and queue windows hold the macros' pins and the metal
 over them, which the deck saw only where a drawn window reached them. No run here shows those 49 windows clean.
 
+Seeds 100 to 119 (2026-12-24, 07:34 to 08:46, five at a time, about 17 minutes a batch) raised the count to 365, so
+a blind draw added about one window in two. The draw ranks each window by an exponential key divided by a weight
+that grows with its signal wires, and the key is a hash of the top cell's name, the seed and the window, which the
+command's source gives. ``scripts/drc_seeds.py`` computes that key for each window still unchecked and picks seeds
+in which the key of such a window is below 0.004, the seeds that reach the most windows first. On the earlier draws
+every rarely drawn window had been drawn in just the seeds where its key was smallest (below 0.009), which bears
+this out. For the 48 windows left after 105 draws it chose 19 seeds below 200,000 (one of them, 116, was in the
+blind run already)::
+
+   11161 (4,0 16,0 26,0 26,5)   19805 (0,1 0,3 1,3 41,1)   670 (6,6 28,0 37,8)     2425 (2,5 43,0 43,7)
+   5082 (1,4 21,1 42,4)         7444 (26,6 38,0 43,6)      9845 (0,8 42,6 44,4)     28760 (0,4 3,0 16,6)
+   49581 (15,6 17,0 43,8)       285 (5,0 21,0)             357 (35,8 43,1)          1816 (14,0 44,0)
+   2554 (2,4 6,7)               3889 (2,6 2,7)             10035 (21,7 37,7)        10965 (16,1 16,7)
+   15592 (4,7 7,6)              23649 (0,2 1,5)            116 (2,0)
+
+(column, row from the south-west corner). The 18 new seeds ran from 08:47 to 09:53 the same way, and every one of
+the 48 windows was in the draw of the seed chosen for it. The script only chooses seeds, and the coverage below is
+still counted from the runs' own window files. Each of the 38 draws passed, with 40,876 to 45,193 markers a draw in
+15 to 17 of the rules that stock blocks break too, and each report names the GDS of the second rebuild
+(``4d7f6ccadcd7ecf0...``). The window count on all 138 draws (the default draw, seeds 1 to 119 and the 18 chosen
+seeds)::
+
+   $PYTHON_EXE scripts/drc_windows.py 442.8 88.56 build/signoff/drc_seed*   (138 run folders)
+
+   covered 405 of 405 windows (45 columns of 9.84 um by 9 rows of 9.84 um)
+   map, north row first (# checked, . not checked):
+     y  78.72 #############################################
+     ...
+     y   0.00 #############################################
+
+So the deck has run on every window of the die, each in at least one draw that passed, on a GDS that equals the
+release GDS but for its date. What a single draw leaves out (the SRAMs as black boxes, the stock rules) stays as
+the command notes it. ``scripts/drc_seeds.py`` was seen to fail on a list whose row names more windows than it
+gives, on output without the list, and on a seed range in which some window has no seed, and it reports that every
+window has been checked on the last count.
+
 Hand-off views
 --------------
 
@@ -366,4 +402,5 @@ In a clean clone of 9539e04 (the DRC records and two reflowed paragraphs), with 
 6 passed, 0 failed, 335 s.
 
 In clean clones of b2eb5d4 (the clock edge step) and 8de3d63 (the clock-to-output step and the faster window
-count), each beside DRC draws, it passed with 6 passed, 0 failed, in 495 s and 455 s.
+count), each beside DRC draws, it passed with 6 passed, 0 failed, in 495 s and 455 s. In a clean clone of c356140
+(the generated port slack, scan load and IR-drop tables), beside five DRC draws, it passed in 529 s.

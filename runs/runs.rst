@@ -341,3 +341,13 @@ changed the design are beside this file.
        405 windows
      - 10,025 (sign-off)
      - ``release_1_1.rst``
+   * - release 1.1, second machine, DRC coverage
+     - b4cf6a3
+     - seeds 100 to 119 of the drc check, and 18 seeds that ``scripts/drc_seeds.py`` chose for the windows left
+     - as above
+     - 0
+     - as above
+     - 0
+     - 138 drc draws passed, 405 of 405 windows
+     - as above
+     - ``release_1_1.rst``

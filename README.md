@@ -49,7 +49,7 @@ the clean clone of 35cee59 (release 1.1). Release 1.0's figures are in `runs/rel
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,951 after synthesis, 70,474 routed (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 7.6 minutes at 8de3d63 |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 8.8 minutes at c356140 |
 
 SRAM power is an estimate from the macros' typical-only views and is left out of the ratios.
 
@@ -70,6 +70,10 @@ Closed:
 - The review table holds the cases of the clock structure.
 - A clean clone of the tag rebuilds the release database to the byte on a second machine, and `make signoff` there
   (at 4ff92ca) gave the release run's verdict, items and figures, with the hand-off views equal but for their dates.
+- DRC covers the whole die. The drc check runs the deck on a draw of 81 of the 405 windows. On the GDS of the
+  second rebuild, which equals the release GDS but for its date, 138 draws passed (the default, seeds 1 to 119 and
+  18 seeds that `scripts/drc_seeds.py` chose for the windows left) and together checked all 405 windows
+  (`runs/release_1_1.rst`).
 - Every layout figure of the integration notes is generated from the final database and its hand-off steps
   (`scripts/pin_table.tcl`), the clock edges at the clock pins, the clock-to-output spread at FF, the port slack, the
   IR-drop share left to the chip and the scan load time among them, and the text quotes none by hand.
@@ -78,10 +82,6 @@ Open:
 
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.1% against 52%) are both set by the
   upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal.
-- DRC coverage is partial. The drc check runs the deck on a draw of 81 of the 405 windows, favouring windows with
-  many signal wires. On the release 1.1 GDS 100 draws (the default and seeds 1 to 99) passed and checked 356 of the
-  405 windows; the last ten added 10. The 49 windows left, most of them at the west and east ends, in the south row
-  and over the table banks, are listed in `runs/release_1_1.rst`, and no run shows them clean.
 - The setup margin is thinner than release 1.0's (+1.7 against +4.5 ps at SS), on the path from the digit reducer's
   held power flop into the exact-fraction predictor, which the RTL of b4cf6a3 made the flop drive directly.
 
@@ -91,6 +91,8 @@ What the `signoff` command leaves unchecked, by its own notes (`runs/excerpts/si
   The scan shift simulation covers the chains.
 - 7 of the 29,779 compare points rest on 20,000 random cycles rather than a proof.
 - The crossing search skips the shift mode.
+- The drc check of one run covers 81 of the 405 windows of the die. The further draws listed under Closed cover the
+  rest.
 - The kit has no LVS deck, so the GDS's metal and vias are traced to the cells' pins and no device is extracted. The
   SRAMs are black boxes in LVS and DRC.
 - The activity comes from a simulation without cell delays, so glitch power is left out. SRAM power, IR drop and
@@ -115,6 +117,7 @@ is required.
 | `tb/run_bench.sh` | the slice testbench on the RTL |
 | `python3 model/check_model.py`, `python3 model/make_cases.py` | the reference model's checks, and the table and vectors |
 | `$PYTHON_EXE scripts/drc_windows.py`, `$PYTHON_EXE scripts/gds_dates.py` | which windows of the die the drc draws checked, and whether a GDS equals one known by its sha256 but for its dates of streaming |
+| `python3 scripts/drc_seeds.py` | seeds whose drc draw takes in the windows that `drc_windows.py` lists as not yet checked |
 
 Each of the project's own checks runs a self-test that damages its input and must see it fail. `build/` is scratch and
 is never committed. `make picture` draws `runs/layout.png` (needs ImageMagick).

@@ -252,9 +252,9 @@ Seeds 100 to 119 (2026-12-24, 07:34 to 08:46, five at a time, about 17 minutes a
 a blind draw added about one window in two. The draw ranks each window by an exponential key divided by a weight
 that grows with its signal wires, and the key is a hash of the top cell's name, the seed and the window, which the
 command's source gives. ``scripts/drc_seeds.py`` computes that key for each window still unchecked and picks seeds
-in which the key of such a window is below 0.004, the seeds that reach the most windows first. On the earlier draws
-every rarely drawn window had been drawn in just the seeds where its key was smallest (below 0.009), which bears
-this out. For the 48 windows left after 105 draws it chose 19 seeds below 200,000 (one of them, 116, was in the
+in which the key of such a window is below 0.004, the seeds that reach the most windows first. In the default draw
+and seeds 1 to 99 and 116, each of the 82 windows drawn at most twice had been drawn in exactly the seeds where its
+key was smallest, which bears this out. For the 48 windows left after 105 draws it chose 19 seeds below 200,000 (one of them, 116, was in the
 blind run already)::
 
    11161 (4,0 16,0 26,0 26,5)   19805 (0,1 0,3 1,3 41,1)   670 (6,6 28,0 37,8)     2425 (2,5 43,0 43,7)

@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Seeds for the drc check whose draw takes in windows that no run has checked yet.
-
-The sign-off command (version 1.6d) draws the windows of a large die by ranking each one with an exponential key
-divided by a weight that grows with the window's signal wires, and checks the first fifth. The key comes from the
-SHA-256 of the top cell's name, the seed and the window, so it can be computed ahead of a run. A window with few
-wires is drawn only when its key is very small, which happens in about one seed in two hundred. This script reads
-the list of windows not yet checked, as scripts/drc_windows.py prints it, and picks seeds in which the key of such a
-window is below the limit, taking first the seeds that reach the most of them. It only chooses seeds. Which windows
-a run checked is still counted from the run's own window files by scripts/drc_windows.py.
-
-Usage: python3 scripts/drc_seeds.py [--limit 0.004] [--first 100] [--last 200000] WINDOWS_OUTPUT
-It fails when the file has no list of windows left or a line of that list cannot be read, and when a window has no
-seed in the range.
-"""
+"""Seeds whose drc draw takes in the windows that scripts/drc_windows.py lists as not yet checked."""
 
 import argparse
 import hashlib
@@ -26,6 +13,9 @@ def fail(message):
     sys.exit(1)
 
 
+# The sign-off command (1.6d) ranks each window by this key divided by a weight that grows with the window's signal
+# wires, and checks the first fifth. A window with few wires is drawn only when its key is very small, so we pick
+# seeds by the key alone. The script only chooses seeds; coverage is still counted from the runs' window files.
 def key(top, seed, column, row):
     draw = int.from_bytes(hashlib.sha256(f"{top} {seed} {(column, row)}".encode()).digest()[:6]) + 1
     return -math.log(draw / 2 ** 48)
@@ -49,8 +39,9 @@ def windows_left(text):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("windows_output")
+    parser = argparse.ArgumentParser(
+        description="Fails when the list cannot be read or a window has no seed in the range.")
+    parser.add_argument("windows_output", help="the output of scripts/drc_windows.py")
     parser.add_argument("--top", default="npe_slice")
     parser.add_argument("--limit", type=float, default=0.004)
     parser.add_argument("--first", type=int, default=100)

@@ -6,8 +6,8 @@ machine that also ran DRC draws, CI and a sign-off run of route 6 beside it. Dur
 fast-forwarded to e220a8d; the commits between change only ``README.md``, ``runs/*.rst``, a report excerpt and the
 run record ``runs/signoff.csv`` (which the sign-off command's record check then compared against), none of them an
 input of a flow stage. The run rebuilt every stage to the GDS, ran the ``signoff`` command with every check in both
-modes, the project's own checks and ``make handoff``, and ended with exit status 0 after 295 minutes. The clone
-lay beside the locked limits, so the lock check applied and passed.
+modes, the project's own checks and ``make handoff``, and ended with exit status 0 after 295 minutes. The sign-off
+command's lock check ran and passed.
 
 Against release 1.0 (tag v1.0), the inputs differ in the RTL of b4cf6a3 (the exact-fraction predictor masks its
 operand with the held candidate bit, and the table keeps its bank address and read select between lookups;
@@ -38,14 +38,14 @@ Times are the ends of each stage's output, from the start at 15:21.
      - 15:26
      - 5
      - 64,955 cells after synthesis (sign-off's count 64,951)
-   * - placement, scan stitching
+   * - placement
      - 15:50
      - 24
-     - eight chains
-   * - clock tree
+     - log as route 6's
+   * - clock tree and scan stitching
      - 16:02
      - 12
-     - 104 gates and 524 copies, 1,273 leaf buffers
+     - 104 gates and 524 copies, 1,273 leaf buffers, eight chains
    * - global route and repair
      - 16:37
      - 35
@@ -86,7 +86,7 @@ Sign-off
 
 The record check compared the run's figures with ``signoff.csv`` as committed at e220a8d (the figures of route 6
 with the ECO of 5aa340f) and passed, 26 of 26 items. The figures that it prints are those of that route 6 run but for
-the power estimate (21.722 against 21.721 mW).
+the sign-off command's own power estimate (21.722 against 21.721 mW).
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +207,9 @@ does not judge). ``scripts/drc_windows.py`` on the 40 draws::
      row 7: 13 of 45: 2 4 6 7 8 16 21 37 38 39 41 43 44
      row 8: 9 of 45: 0 1 26 35 36 37 38 39 43
 
-The default draw and seeds 1 and 2 checked the same 172 windows as in the release run (the script's map and list
-for those three folders equal the ones recorded there), and the default draw with seeds 1 to 8 checked 238, as on
-the nearly identical GDS of route 6, so the draws repeat with the seed. Coverage rose to 251 windows
+The default draw and seeds 1 and 2 checked 172 windows, as many as in the release run, and the default draw with
+seeds 1 to 8 checked 238, as on the nearly identical GDS of route 6, so the draws repeat with the seed. Coverage
+rose to 251 windows
 after 11 draws, 274 after 21, 295 after 31 and 313 after 40. The last ten draws added 19 windows and the last five 6.
 
 Seeds 40 to 99 then ran on the same GDS on 2026-12-24 from 02:31 to 07:18, the same way, three to five at a time
@@ -243,7 +243,7 @@ gave the same window for every file of 13 draws as the earlier version), on all 
 
 The count ran to the same 313 windows after the first 40 draws, then 319 after 50, 328 after 60, 334 after 70, 341
 after 80, 346 after 90 and 356 after 100, so the last ten draws added 10. The draw favours windows that hold many
-signal wires, and the windows left hold few: most lie in the west strip (columns 0 to 2), in the south row, at the
+signal wires, and the windows left hold few. Most lie in the west strip (columns 0 to 2), in the south row, at the
 east end (columns 35 to 44, with the exception queue macro in rows 5 to 7 of columns 42 and 43), and in columns 15,
 16, 21 and 26, which lie on the three table banks. The bank and queue windows hold the macros' pins and the metal
 over them, which the deck saw only where a drawn window reached them. No run here shows those 49 windows clean.
@@ -254,8 +254,8 @@ that grows with its signal wires, and the key is a hash of the top cell's name, 
 command's source gives. ``scripts/drc_seeds.py`` computes that key for each window still unchecked and picks seeds
 in which the key of such a window is below 0.004, the seeds that reach the most windows first. In the default draw
 and seeds 1 to 99 and 116, each of the 82 windows drawn at most twice had been drawn in exactly the seeds where its
-key was smallest, which bears this out. For the 48 windows left after 105 draws it chose 19 seeds below 200,000 (one of them, 116, was in the
-blind run already)::
+key was smallest, which bears this out. For the 48 windows left after 105 draws it chose 19 seeds below 200,000
+(one of them, 116, was in the blind run already)::
 
    11161 (4,0 16,0 26,0 26,5)   19805 (0,1 0,3 1,3 41,1)   670 (6,6 28,0 37,8)     2425 (2,5 43,0 43,7)
    5082 (1,4 21,1 42,4)         7444 (26,6 38,0 43,6)      9845 (0,8 42,6 44,4)     28760 (0,4 3,0 16,6)
@@ -264,8 +264,9 @@ blind run already)::
    15592 (4,7 7,6)              23649 (0,2 1,5)            116 (2,0)
 
 (column, row from the south-west corner). The 18 new seeds ran from 08:47 to 09:53 the same way, and every one of
-the 48 windows was in the draw of the seed chosen for it. The script only chooses seeds, and the coverage below is
-still counted from the runs' own window files. Each of the 38 draws passed, with 40,876 to 45,193 markers a draw in
+the 48 windows was in the draw of the seed chosen for it. The script reads no result of the check and only chooses
+seeds. The coverage below is counted from the runs' own window files, so a seed that missed its window would show
+there. Each of the 38 draws passed, with 40,876 to 45,193 markers a draw in
 15 to 17 of the rules that stock blocks break too, and each report names the GDS of the second rebuild
 (``4d7f6ccadcd7ecf0...``). The window count on all 138 draws (the default draw, seeds 1 to 119 and the 18 chosen
 seeds)::
@@ -403,5 +404,5 @@ In a clean clone of 9539e04 (the DRC records and two reflowed paragraphs), with 
 
 In clean clones of b2eb5d4 (the clock edge step) and 8de3d63 (the clock-to-output step and the faster window
 count), each beside DRC draws, it passed with 6 passed, 0 failed, in 495 s and 455 s. In a clean clone of c356140
-(the generated port slack, scan load and IR-drop tables), beside five DRC draws, it passed in 529 s, and in one of 33f5e16 (the DRC coverage records), with nothing beside it,
-in 326 s.
+(the generated port slack, scan load and IR-drop tables), beside five DRC draws, it passed in 529 s, and in one of
+33f5e16 (the DRC coverage records), with nothing beside it, in 326 s.

@@ -15,7 +15,8 @@ def fail(message):
 
 # The sign-off command (1.6d) ranks each window by this key divided by a weight that grows with the window's signal
 # wires, and checks the first fifth. A window with few wires is drawn only when its key is very small, so we pick
-# seeds by the key alone. The script only chooses seeds; coverage is still counted from the runs' window files.
+# seeds by the key alone. Coverage is still counted from the runs' window files, so a seed that misses because the
+# command draws differently shows up there.
 def key(top, seed, column, row):
     draw = int.from_bytes(hashlib.sha256(f"{top} {seed} {(column, row)}".encode()).digest()[:6]) + 1
     return -math.log(draw / 2 ** 48)

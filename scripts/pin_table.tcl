@@ -207,8 +207,8 @@ lappend lines ""
 set chain_lines $lines
 
 # clock pins
-# Capacitance and the clock tree paths come from the hand-off Liberty, the mean register arrival from the
-# sign-off run's port skew check. Both are taken from an ideal edge at the pin.
+# Capacitance and the clock tree paths come from the hand-off Liberty, from an ideal edge at the pin. The mean
+# register arrival comes from the sign-off run's port skew check, with the sign-off's driver at the pin.
 proc liberty_clock {text clock} {
   set first [string first "pin(\"$clock\")" $text]
   set last [string first "    pin(" $text [expr {$first + 1}]]
@@ -297,7 +297,10 @@ foreach line [handoff_figures $manifest $handoff_work/clock_to_output_fast.txt] 
     dict set buses $bus [list 0 $earliest $latest 0 $port]
   }
   lassign [dict get $buses $bus] count low high widest widest_port
-  if {$spread > $widest} { set widest $spread; set widest_port $port }
+  if {$spread > $widest} {
+    set widest $spread
+    set widest_port $port
+  }
   dict set buses $bus [list [incr count] [expr {min($low, $earliest)}] [expr {max($high, $latest)}] $widest $widest_port]
 }
 if {[dict size $buses] == 0} { fail "no clock-to-output figures" }
@@ -372,7 +375,7 @@ proc worst_cell {worst count} {
 }
 set lines {}
 lappend lines "Functional mode, from the flow's final timing session on the database and the hand-off SPEF, which the" \
-  "SDC read-back matched within 1 ps for every port group." ""
+  "SDC read-back of ``make handoff`` compares with its own, port group by port group, within 1 ps." ""
 lappend lines ".. list-table::" "   :header-rows: 1" ""
 lappend lines "   * - Pins" "     - Direction" "     - Count" "     - Worst setup slack at SS (ps)" \
   "     - Worst hold slack at FF (ps)"

@@ -17,9 +17,9 @@ run record that the sign-off command compares against, no input of a flow stage)
 the GDS, ran the `signoff` command with every check in both modes, the project's own checks and `make handoff`, and
 ended with exit status 0 after 295 minutes (`runs/release_1_1.rst`), which the picture shows. Against release
 1.0 (tag v1.0), release 1.1 has the RTL of b4cf6a3, which lowers the energy per field at sparse load
-(`runs/power.rst`), and an ECO step that puts a clock buffer ahead of a port register clocked too early
-(`runs/route6.rst`). On a second machine, `make gds` in a clean clone of the tag gave the same final database to the
-byte, and a GDS that differs from the release GDS only in its date of streaming (`runs/release_1_1.rst`).
+(`runs/power.rst`), and an ECO step that puts a clock buffer ahead of each of the two port registers clocked too
+early (`runs/route6.rst`). On a second machine, `make gds` in a clean clone of the tag gave the same final database
+to the byte, and a GDS that differs from the release GDS only in its date of streaming (`runs/release_1_1.rst`).
 
 The `signoff` command ended in SIGNOFF OPEN: 29 checks passed, and the only failure is the outline goal, which
 stands in `signoff/pending` (`runs/excerpts/signoff_release_1_1.txt`). With `--release`, which allows nothing open, it
@@ -37,14 +37,14 @@ the clean clone of 35cee59 (release 1.1). Release 1.0's figures are in `runs/rel
 | setup at SS, extracted, 5% OCV | 0 ps | +1.7 ps |
 | hold at SS, TT and FF | 0 ps | +5.1 ps at FF |
 | port skew, core_clk | at most 58.8 ps | 43.4 ps at SS |
-| clock pin slew at TT | at most 60 ps | 24.3 ps |
+| clock pin slew at TT, at the registers | at most 60 ps | 24.3 ps |
 | static IR drop | at most 2% per rail | 0.66% VDD, 0.61% VSS |
 | idle power, standard cells at TT | at most 15% of full load | 9.78% (2.52 of 25.77 mW) |
 | 25%-load power, standard cells at TT | at most 40% of full load | 37.24% (9.60 of 25.77 mW) |
 | flops behind clock gates | at least 92% | 98.37% |
 | SLVT share | at most 25% | 1.84% |
-| latency after a field's last beat | at most 20 core cycles | 20 cycles |
-| throughput | one field a cycle, one more per ambiguous field | 1,909 cycles for 1,600 fields with 311 ambiguous, against 1,911 allowed |
+| latency after a field's last beat (sign-off bench) | at most 20 core cycles | 20 cycles |
+| throughput (sign-off bench) | one field a cycle, one more per ambiguous field | 1,909 cycles for 1,600 fields with 311 ambiguous, against 1,911 allowed |
 | scan shift, four-state reset, floorplan | pass | pass, but utilization **43.1%** against 52% (open) |
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
@@ -69,7 +69,8 @@ Closed:
   a short power report.
 - The review table holds the cases of the clock structure.
 - A clean clone of the tag rebuilds the release database to the byte on a second machine, and `make signoff` there
-  (at 4ff92ca) gave the release run's verdict, items and figures, with the hand-off views equal but for their dates.
+  (at 4ff92ca) gave the release run's verdict, items and figures, with the hand-off views equal but for their dates
+  and the commit that the power report names.
 - DRC covers the whole die. The drc check runs the deck on a draw of 81 of the 405 windows. On the GDS of the
   second rebuild, which equals the release GDS but for its date, 138 draws passed (the default, seeds 1 to 119 and
   18 seeds that `scripts/drc_seeds.py` chose for the windows left) and together checked all 405 windows

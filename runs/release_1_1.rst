@@ -372,6 +372,34 @@ the same to the byte, all four read-backs and their self-tests passed, and the n
 on a slack file whose database hash was altered (``is not from build/flow/6_final.odb``), on one without a SPEF
 line (``names 2 files read, 3 expected``) and on one without a port (``no hold figure for in_tkeep[5]``).
 
+
+Timing views at each corner
+---------------------------
+
+The sign-off tool's closing guide (``signoff help closing``, signoff 1.6d, asap7 sections) names a trap of the
+timing views: with several corners loaded in one session, the fast view takes the slow clock-to-output and hides
+hold misses at the chip, and a view written with ``set_driving_cell`` counts the driver into every arc. The views
+of this release are written one corner a session (``flow/handoff/timing.tcl``, called once for each corner by
+``mk/handoff.mk``) from the functional SDC without its ``set_driving_cell`` line. The view check of ``make handoff``
+on the release 1.1 database (07:37 to 07:51 on 2026-12-24, above) read these arcs from the two models (ps, larger of
+rise and fall, smallest load)::
+
+   model slow                                  model fast
+     core_clk to out_tvalid             639.1    core_clk to out_tvalid             368.7
+     core_clk to out_tdata              502.3    core_clk to out_tdata              299.8
+     ring_clk to ring_out_valid         307.4    ring_clk to ring_out_valid         170.4
+     core_clk tree, shortest branch     248.4    core_clk tree, shortest branch     160.0
+     core_clk tree, longest branch      387.4    core_clk tree, longest branch      266.7
+
+The check fails when any clock-to-output or clock tree arc of the fast model is not faster than the slow one's, but
+that comparison had not been seen to fail. Its self-test (``flow/handoff/check_self_test.sh``) now also gives the
+check the slow model under the fast library's name, as a stand-in for a fast model written with both corners loaded,
+in a folder of its own. On the release 1.1 views (2026-12-24, 15:02) the check failed there with ``FAIL
+npe_slice_fast.lib: 105 clock arcs not faster than at SS`` as its only failure (the 101 outputs' clock arcs and both
+tree arcs of both clock pins), and the self-test passed with 0 damages missed. With the comparison taken out of
+``flow/handoff/check.tcl`` for one run (not kept), the self-test failed (``no corner failure on the fast model with
+the slow delays``, 2 damages missed).
+
 Continuous integration
 ----------------------
 

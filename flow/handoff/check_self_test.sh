@@ -74,5 +74,36 @@ if ! grep -q "^handoff check: [1-9][0-9]* failures$" "$log"; then
   echo "FAIL check self-test: no failure count in $log"
   missed=$((missed + 1))
 fi
+
+# corners mixed
+# A fast model written with the slow corner loaded takes the slow clock-to-output and hides hold misses at the
+# chip. Its stand-in is the slow model under the fast model's library name, in a folder of its own, so that the
+# corner comparison is the only check that can fail there.
+mixed=$HANDOFF_WORK/damaged_corner
+mixed_log=$HANDOFF_WORK/logs/check_self_test_corner.log
+rm -rf "$mixed"
+mkdir -p "$mixed"
+for file in "$views"/npe_slice*; do
+  ln -s "$(realpath "$file")" "$mixed/$(basename "$file")"
+done
+rm "$mixed"/npe_slice_fast.lib
+sed '1s/^library (npe_slice_slow) {$/library (npe_slice_fast) {/' "$views/npe_slice_slow.lib" > "$mixed/npe_slice_fast.lib"
+if [ "$(head -1 "$mixed/npe_slice_fast.lib")" != "library (npe_slice_fast) {" ]; then
+  echo "FAIL check self-test: the slow model's first line is not its library name"
+  missed=$((missed + 1))
+fi
+status=0
+HANDOFF_DIR=$mixed openroad -no_init -exit -threads "$HANDOFF_THREADS" flow/handoff/check.tcl > "$mixed_log" 2>&1 || status=$?
+if grep -q "^FAIL npe_slice_fast.lib: [1-9][0-9]* clock arcs not faster than at SS$" "$mixed_log"; then
+  echo "check self-test: caught the fast model with the slow delays"
+else
+  echo "FAIL check self-test: no corner failure on the fast model with the slow delays"
+  missed=$((missed + 1))
+fi
+if [ "$status" -ne 1 ] || ! grep -q "^handoff check: 1 failures$" "$mixed_log"; then
+  echo "FAIL check self-test: exit status $status and '$(grep '^handoff check:' "$mixed_log")' on the mixed corners, 1 and 1 failure expected"
+  missed=$((missed + 1))
+fi
+
 echo "check self-test: $missed damages missed"
 [ "$missed" -eq 0 ]

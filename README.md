@@ -78,6 +78,9 @@ Closed:
 - Every layout figure of the integration notes is generated from the final database and its hand-off steps
   (`scripts/pin_table.tcl`), the clock edges at the clock pins, the clock-to-output spread at FF, the port slack, the
   IR-drop share left to the chip and the scan load time among them, and the text quotes none by hand.
+- The hand-off timing views are written one corner a session, from the SDC without its driving cell, and the view
+  check fails when a fast model is not faster than the slow one on every clock arc. Its self-test gives it the slow
+  model as the fast one and sees it fail on 105 arcs (`runs/release_1_1.rst`, Timing views at each corner).
 
 Open:
 

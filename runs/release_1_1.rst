@@ -433,4 +433,5 @@ In a clean clone of 9539e04 (the DRC records and two reflowed paragraphs), with 
 In clean clones of b2eb5d4 (the clock edge step) and 8de3d63 (the clock-to-output step and the faster window
 count), each beside DRC draws, it passed with 6 passed, 0 failed, in 495 s and 455 s. In a clean clone of c356140
 (the generated port slack, scan load and IR-drop tables), beside five DRC draws, it passed in 529 s, and in one of
-33f5e16 (the DRC coverage records), with nothing beside it, in 326 s.
+33f5e16 (the DRC coverage records), with nothing beside it, in 326 s. In a clean clone of 9f15147 (the corner damage
+of the view check's self-test), with nothing beside it, it passed with 6 passed, 0 failed, in 397 s.

@@ -400,6 +400,12 @@ tree arcs of both clock pins), and the self-test passed with 0 damages missed. W
 ``flow/handoff/check.tcl`` for one run (not kept), the self-test failed (``no corner failure on the fast model with
 the slow delays``, 2 damages missed).
 
+``make handoff`` then ran at 5352d8c in the clone of the second rebuild, from 15:11 to 15:25 on 2026-12-24, and passed
+with the new damage caught. It wrote both SDC files again from the same database and they came out the same to the
+byte. The LEF, both netlists and both Liberty views equal the release manifest's too. All four read-backs gave 0 failures and their four damages
+were caught. Against the release manifest, each SPEF is one byte shorter (its date line), the GDS is the second
+rebuild's (its date of streaming), and the power report names the new commit.
+
 Continuous integration
 ----------------------
 

@@ -10,7 +10,7 @@ THREADS ?= 4
 # Detailed routing, in the route and ECO stages, takes 8: it is most of the run, and it repeats exactly at a fixed count.
 ROUTE_THREADS ?= 8
 
-.PHONY: synth floorplan place cts global_route route eco finish gds clean FORCE
+.PHONY: synth floorplan place spares cts global_route route eco finish gds clean FORCE
 
 # ---------------------------------------------------------------------------
 # physical flow
@@ -35,7 +35,8 @@ OPENROAD_ROUTE := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFOR
 SYNTH_INPUTS = flow/config.mk constraints/func.sdc $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/kit.tcl flow/floorplan.tcl constraints/func.sdc
 PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/kit.tcl flow/place.tcl constraints/func.sdc
-CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/kit.tcl flow/clock_gates.tcl flow/scan.tcl flow/cts.tcl constraints/func.sdc
+SPARES_INPUTS = $(FLOW_BUILD)/3_place.odb flow/kit.tcl flow/spares.tcl
+CTS_INPUTS = $(FLOW_BUILD)/3_1_spares.odb flow/kit.tcl flow/clock_gates.tcl flow/scan.tcl flow/cts.tcl constraints/func.sdc
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/kit.tcl flow/global_route.tcl constraints/func.sdc
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/kit.tcl flow/eco.tcl flow/eco_apply.tcl constraints/func.sdc
@@ -51,6 +52,7 @@ endef
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+spares: $(FLOW_BUILD)/3_1_spares.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -67,7 +69,10 @@ $(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/1_synth.v FORCE
 $(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	$(call hash_inputs,$(PLACE_INPUTS))
 
-$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/3_place.odb FORCE
+$(FLOW_BUILD)/spares.hash: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call hash_inputs,$(SPARES_INPUTS))
+
+$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/3_1_spares.odb FORCE
 	$(call hash_inputs,$(CTS_INPUTS))
 
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
@@ -94,6 +99,10 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.hash
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/3_place.log
+
+$(FLOW_BUILD)/3_1_spares.odb: $(FLOW_BUILD)/spares.hash
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(FLOW_BUILD)/logs/3_1_spares.log
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -151,3 +160,4 @@ include mk/power.mk
 include mk/handoff.mk
 include mk/netsim.mk
 include mk/signoff.mk
+include mk/eco.mk

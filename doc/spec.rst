@@ -254,6 +254,67 @@ Signals use M1 to M7. M8 and M9 carry power only, and the supply pins are M9 str
 and M6 straps for the cells, and M7 to M9 straps for the supply, and each macro gets M5 straps that meet its M4 supply
 bars.
 
+Spare cells
+~~~~~~~~~~~
+
+A logic fix found after the base layers are made must be possible with metal and via changes alone, so the layout
+carries spare cells. The mix follows the cell use of the synthesized netlist, whose commonest functions are
+flip-flops (9,387), AO21 (7,532), XNOR2 (6,769), inverters (5,747), buffers (5,287), MAJ (3,270), NAND2 (3,267), AOI21
+(2,927), AND2 (2,659), XOR2 (1,683), NOR2 (1,406) and OR2 (1,294). A late fix in this design is most likely a changed
+condition or constant in a control path (a status code, a state's next-state term, a flag), which needs inverters and
+two-input gates, sometimes an AND-OR term, or a bit of datapath, which needs an XOR. Each island therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - polarity of any fix; an inverter pair for a delay
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - any function, with the inverters
+   * - ``NOR2x1_ASAP7_75t_R``, ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``
+     - 1 each
+     - gating or forcing one signal by another
+   * - ``XOR2x1_ASAP7_75t_R``, ``XNOR2x1_ASAP7_75t_R``
+     - 1 each
+     - a flipped or compared datapath bit
+   * - ``AO21x1_ASAP7_75t_R``, ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - an added term of a condition, the netlist's commonest complex gates
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a repeater or a hold delay on a rewired net
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a register of the design's own scan flavour, for a missing pipeline or state bit
+
+MAJ, though common, sits only in the multiplier's compressor trees, where a fix would not be a single gate. Each
+spare has a tie cell of its own (``TIELOx1_ASAP7_75t_R``) that holds every input low, as the flow ties its other
+constant inputs, and its outputs are open, so no spare toggles or loads a net. A spare flop thus has clock, D, SI and
+SE low: it is on no clock tree and in no scan chain. An island is 14 spares and 14 ties, 2.27 um2.
+
+The spare stage (``flow/spares.tcl``) runs on the placed database. It takes the units, the RTL's instances one or two
+levels below the top, from the placed cells that keep a unit's name (registers, clock gates), and gives each unit
+islands in proportion to its named cells, at least one for a unit of 100 named cells or more, placed by k-means over
+those cells' places. So the islands follow the data flow: the input stage, aligner and locator under the north pins,
+the reducer and extractor, the multiplier and issue queue, the predictor and round decision, the output queue towards
+the south pins, the exception queue, ring agent and ring node by the east edge. Wherever a logic cell is still more
+than 34 um from every island, the farthest one gets an island of its own, and the units' share shrinks until all
+islands together are about 1% of the standard-cell area. The islands' cells are legalized to the nearest free sites
+with every other cell held, then fixed (FIRM) and marked dont-touch with their tie nets, so that sizing, buffering,
+timing repair and the ECO stage's swaps leave them alone; the scan, clock gate and clock tree steps skip every
+``spare_*`` cell by name. The stage fails if any logic cell is more than 40 um, by Manhattan distance between cell
+centres, from the nearest spare of any kind.
+
+The spares stay in the sign-off netlist. They do not count towards the utilization of the floorplan check, nor
+towards the gated-flop and SLVT shares, which give the figure with the spares beside it; the power ratios count their
+leakage, and give the ratio without them beside it. ``flow/eco_metal.tcl`` uses them: see the integration notes,
+Metal-only ECO.
+
 Clock tree
 ----------
 

@@ -86,6 +86,25 @@ if {$self_test} {
   $block setMaxRoutingLayer [[$tech findLayer M9] getRoutingLevel]
   lappend expected floorplan_routing_layers M9
 
+  # A spare gate's input moves from its tie cell to a logic net, and a spare flop leaves its fixed place.
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_NAND2x1_* [$inst getName]]} { set loose $inst; break }
+  }
+  if {[info exists loose]} {
+    $loose setDoNotTouch 0
+    [[$loose findITerm A] getNet] setDoNotTouch 0
+    [$loose findITerm A] disconnect
+    [$loose findITerm A] connect $victim
+    lappend expected floorplan_spares [$loose getName]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_SDFHx1_* [$inst getName]]} { set moved_spare $inst; break }
+  }
+  if {[info exists moved_spare]} {
+    $moved_spare setPlacementStatus PLACED
+    lappend expected floorplan_spares [$moved_spare getName]
+  }
+
   # Stitched chains also lose one link.
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] eq "NULL"} continue
@@ -114,15 +133,18 @@ verdict floorplan_outline [format "die %.2f x %.2f um (aspect %.3f), core %.2f x
   $aspect [um [$core dx]] [um [$core dy]]] $problems
 
 # utilization
-# Every placed cell counts, taps and port buffers too, but not the fill and decap cells of a routed database. The
-# target is the specification's starting 52%.
+# Every placed cell counts, taps and port buffers too, but not the fill and decap cells of a routed database, nor the
+# spare cells and their ties, whose area is given beside it. The target is the specification's starting 52%.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
@@ -132,8 +154,9 @@ set core_size [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_size}]
 set problems {}
 if {abs($utilization - 52.0) > 2.0} { lappend problems [format "%.1f%% is not within 2 points of 52%%" $utilization] }
-verdict floorplan_utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization \
-  $cell_area $macro_area $core_size] $problems
+set with_spares [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_size}]
+verdict floorplan_utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; %.1f%% with %.0f um2 of\
+  spare cells)" $utilization $cell_area $macro_area $core_size $with_spares $spare_area] $problems
 
 # macros
 set macros {}
@@ -314,6 +337,7 @@ set gate_count 0
 set root_cache [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} $master]} {
     if {![string match SDFH* $master]} {
       lappend problems "[$inst getName] is $master"
@@ -452,6 +476,53 @@ if {!$stitched} {
     if {![dict exists $on_chain $flop]} { lappend problems "[$flop getName] on no chain" }
   }
   verdict floorplan_scan_chains "8 chains of [join $lengths {, }] flops" $problems
+}
+
+# spare cells
+# Every spare_* cell but a tie has each input on the net of a spare tie cell (TIELO) that drives nothing else, and
+# every output open, so that it neither toggles nor loads a net; spare flops thus have clock, D, SI and SE low. Each
+# spare and tie is fixed in place and kept from sizing and buffering (dont-touch), and each tie net too. A database
+# from before the spare stage has none, and the check does not apply.
+set problems {}
+set spare_count 0
+set tie_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set master [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] ne "FIRM"} { lappend problems "$name is [$inst getPlacementStatus], not FIRM" }
+  if {![$inst isDoNotTouch]} { lappend problems "$name is not dont-touch" }
+  if {[string match TIELO* $master]} {
+    incr tie_count
+    set net [[$inst findITerm L] getNet]
+    if {$net eq "NULL" || ![string match spare_* [$net getName]] || ![$net isDoNotTouch]} {
+      lappend problems "tie $name does not drive a dont-touch spare net"
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match spare_* [[$iterm getInst] getName]]} { lappend problems "tie $name drives [[$iterm getInst] getName]" }
+    }
+    if {[llength [$net getBTerms]]} { lappend problems "tie $name drives a port" }
+    continue
+  }
+  incr spare_count
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]
+          || ![string match spare_* [[$driver getInst] getName]]} {
+        lappend problems "$name/[[$iterm getMTerm] getName] is not on a spare tie"
+      }
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend problems "$name/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+    }
+  }
+}
+if {$spare_count + $tie_count == 0} {
+  report floorplan_spares N/A "not yet applicable, the database has no spare cells" {}
+} else {
+  verdict floorplan_spares "$spare_count spare cells and $tie_count ties" $problems
 }
 
 # routing layers

@@ -5,7 +5,7 @@ set reports $build/reports
 file mkdir $reports
 
 # design
-read_db $build/3_place.odb
+read_db $build/3_1_spares.odb
 source flow/kit.tcl
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
@@ -151,6 +151,7 @@ set copy_registers {}
 set free_registers {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   set copy [gate_copy $net]
   if {$copy ne ""} {

@@ -49,13 +49,16 @@ report_design_area
 report_cell_usage -verbose -file $reports/6_final_cells.rpt
 set logic_cells 0
 set slvt_cells 0
+set spare_cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  if {[string match spare_* [$inst getName]]} { incr spare_cells; continue }
   incr logic_cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
 }
-puts [format "final: %d cells without taps and fill, %.1f%% SLVT" $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}]]
+puts [format "final: %d cells without taps, fill and spares, %.1f%% SLVT; %d with the %d spare cells and ties" \
+  $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}] [expr {$logic_cells + $spare_cells}] $spare_cells]
 
 # picture
 save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

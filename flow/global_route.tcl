@@ -55,6 +55,7 @@ set block [ord::get_db_block]
 set free_groups {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {![behind_gate $net]} { dict lappend free_groups [$net getName] [$inst getName]/CLK }
 }

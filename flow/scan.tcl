@@ -26,9 +26,11 @@ proc clock_port {net} {
   return $port
 }
 
+# Spare flops (spare_*) have every input tied low and belong to no chain.
 set domain_flops [dict create core_clk {} ring_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $domain_flops $port]} {
     error "scan flop [$inst getName] is clocked from '$port', not core_clk or ring_clk"
@@ -238,6 +240,7 @@ puts [format "scan: %.0f um of chain wire by Manhattan distance" [ord::dbu_to_mi
 
 # checks
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
     error "scan flop [$inst getName] is left out of every chain"
   }

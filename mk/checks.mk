@@ -89,12 +89,28 @@ ci-flow: $(CI_BUILD)/3_global_place.odb
 ci-early: $(CI_BUILD)/3_global_place.odb
 	signoff run signoff/npe_slice.toml --early $< --out $(CI_BUILD)/signoff-early -j $(CI_FLOW_THREADS)
 
+# spare cells on the placed database
+# CI legalizes its global placement and runs the flow's own spare-cell stage on it, so that the spare check and
+# its self-test apply.
+CI_SPARES_INPUTS = $(CI_BUILD)/3_global_place.odb flow/ci/legalize.tcl flow/kit.tcl flow/spares.tcl
+
+# The CI folder is also the flow's build folder of the floorplan step, so its own files take names that the flow's
+# rules do not use.
+$(CI_BUILD)/ci_spares.hash: $(CI_BUILD)/3_global_place.odb FORCE
+	$(call hash_inputs,$(CI_SPARES_INPUTS))
+
+$(CI_BUILD)/3_spares.odb: $(CI_BUILD)/ci_spares.hash
+	mkdir -p $(CI_LOGS)
+	$(CI_OPENROAD) flow/ci/legalize.tcl 2>&1 | tee $(CI_LOGS)/3_place.log
+	$(CI_OPENROAD) flow/spares.tcl 2>&1 | tee $(CI_LOGS)/3_1_spares.log
+	mv $(CI_BUILD)/3_1_spares.odb $@
+
 # scan chains on the placed database
 # The flow stitches its chains in the clock tree stage, so CI stitches them with the same flow/scan.tcl on a copy
-# of its placed database. The chain check then applies.
-SCAN_INPUTS = $(CI_BUILD)/3_global_place.odb flow/scan.tcl flow/ci/scan_stitch.tcl
+# of its placed database with its spare cells. The chain check then applies.
+SCAN_INPUTS = $(CI_BUILD)/3_spares.odb flow/scan.tcl flow/ci/scan_stitch.tcl
 
-$(CI_BUILD)/scan.hash: $(CI_BUILD)/3_global_place.odb FORCE
+$(CI_BUILD)/scan.hash: $(CI_BUILD)/3_spares.odb FORCE
 	$(call hash_inputs,$(SCAN_INPUTS))
 
 $(CI_BUILD)/3_scan.odb: $(CI_BUILD)/scan.hash

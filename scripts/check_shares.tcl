@@ -80,13 +80,22 @@ if {$self_test} {
 }
 
 # counts
+# The spare cells (spare_*) and their ties are left out of both shares, and the SLVT share with them is given
+# beside it: the spare flops are clocked by no gate, since their clock pins are tied low.
 set flops 0
 set gated_flops 0
 set cells 0
 set slvt_cells 0
+set spare_cells 0
+set spare_slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_standard_cell $master]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    if {[string match *_SL [$master getName]]} { incr spare_slvt }
+    continue
+  }
   incr cells
   if {[string match *_SL [$master getName]]} { incr slvt_cells }
   if {[is_flop $master]} {
@@ -107,8 +116,9 @@ lappend results [list gated_flops $status [format "%d of %d flops behind clock g
   $gated_flops $flops $gated_share]]
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 set status [expr {$slvt_share <= 25.0 ? "PASS" : "FAIL"}]
-lappend results [list slvt_share $status [format "%d of %d standard cells are SLVT (%.2f%%, at most 25%%)" \
-  $slvt_cells $cells $slvt_share]]
+lappend results [list slvt_share $status [format \
+  "%d of %d standard cells are SLVT (%.2f%%, at most 25%%; %.2f%% with the %d spare cells and ties)" \
+  $slvt_cells $cells $slvt_share [expr {100.0 * ($slvt_cells + $spare_slvt) / ($cells + $spare_cells)}] $spare_cells]]
 
 # verdict
 # The self-test passes only when the damaged copy fails both checks.

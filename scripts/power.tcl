@@ -102,6 +102,17 @@ if {abs($total - $cell_power - $macro_power - [lindex $groups 23]) > 1e-3 * $tot
 }
 report_power -instances [get_cells -filter "ref_name =~ fakeram*"]
 
+# The spare cells and their ties are in every figure above; their own share is given beside them. Their inputs are
+# tied, so it is leakage alone.
+set spare_power 0.0
+set spare_leakage 0.0
+set spares [get_cells -quiet spare_*]
+foreach cell $spares {
+  set figures [sta::instance_power $cell [sta::cmd_scene]]
+  set spare_power [expr {$spare_power + [lindex $figures 3]}]
+  set spare_leakage [expr {$spare_leakage + [lindex $figures 2]}]
+}
+
 puts [format "FIGURE %s_cell_mw %.4f" $run [expr {1e3 * $cell_power}]]
 puts [format "FIGURE %s_logic_dynamic_mw %.4f" $run \
   [expr {1e3 * ([lindex $groups 4] + [lindex $groups 5] + [lindex $groups 8] + [lindex $groups 9])}]]
@@ -109,6 +120,9 @@ puts [format "FIGURE %s_logic_leakage_mw %.4f" $run [expr {1e3 * ([lindex $group
 puts [format "FIGURE %s_clock_dynamic_mw %.4f" $run [expr {1e3 * ([lindex $groups 12] + [lindex $groups 13])}]]
 puts [format "FIGURE %s_clock_leakage_mw %.4f" $run [expr {1e3 * [lindex $groups 14]}]]
 puts [format "FIGURE %s_sram_estimate_mw %.4f" $run [expr {1e3 * $macro_power}]]
+puts [format "FIGURE %s_spare_cells %d" $run [llength $spares]]
+puts [format "FIGURE %s_spare_mw %.6f" $run [expr {1e3 * $spare_power}]]
+puts [format "FIGURE %s_spare_leakage_mw %.6f" $run [expr {1e3 * $spare_leakage}]]
 puts [format "FIGURE %s_annotated_pct %.2f" $run $annotated_share]
 puts "FIGURE ${run}_wires $wires"
 if {$wires eq "SPEF"} {

@@ -145,12 +145,14 @@ done
 wait
 echo "power analysis: $(seconds $start) s"
 
-declare -A cell_mw
+declare -A cell_mw spare_mw
 for run in "${runs[@]}"; do
   log=$build/logs/power_$run$tag.log
   grep '^FAIL' "$log"
   cell_mw[$run]=$(awk -v key="${run}_cell_mw" '$1 == "FIGURE" && $2 == key {print $3}' "$log")
   [ -n "${cell_mw[$run]}" ] || give_up "$run: no power figure, see $log"
+  spare_mw[$run]=$(awk -v key="${run}_spare_mw" '$1 == "FIGURE" && $2 == key {print $3}' "$log")
+  [ -n "${spare_mw[$run]}" ] || give_up "$run: no spare-cell power figure, see $log"
   awk -v run=$run '$1 == "FIGURE" && index($2, run "_") == 1 {sub(/^FIGURE /, ""); print "  " $0}' "$log"
 done
 
@@ -163,6 +165,10 @@ for pair in idle:15 load25:40; do
     'BEGIN { if (full > 0) printf "%s %.2f\n", (100 * part / full <= limit) ? "PASS" : "FAIL", 100 * part / full }')
   [ -n "${ratio:-}" ] || give_up "${run}_power_ratio: the full-load standard-cell power is zero"
   text="standard cells ${cell_mw[$run]} mW against ${cell_mw[workload]} mW at full load, $ratio% (at most $limit%)"
+  # The spare cells count, as every cell does; the ratio without them is given beside it.
+  without=$(awk -v part="${cell_mw[$run]}" -v full="${cell_mw[workload]}" -v sp="${spare_mw[$run]}" -v sf="${spare_mw[workload]}" \
+    'BEGIN { if (full - sf > 0) printf "%.2f", 100 * (part - sp) / (full - sf) }')
+  text="$text; $without% without the spare cells"
   if [ $self_test = 1 ] && [ $run = idle ]; then
     if [ $status = FAIL ]; then status=PASS; else status=FAIL; fi
     text="self-test, full-load activity as idle: $text"

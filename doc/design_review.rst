@@ -7,7 +7,9 @@ added the cases N1 to N4. The changes made after the first routed run (operand i
 registers, the high part's increment carried with a second pass, the beat gate open on every transfer, and the cloned
 clock gates with the chain ends) were reviewed the same way and gave the cases C1 to C4. The two-level gated clock
 (gate copies of up to 32 registers, each with its leaf buffers) was reviewed on its placed and clocked database and
-gave the cases C5 to C14, whose figures are estimates on global-route wires at TT unless a row says otherwise. Each
+gave the cases C5 to C14, whose figures are estimates on global-route wires at TT unless a row says otherwise. The
+spare cells and the metal-only ECO stage were reviewed on their code, the spare stage's run and the synthesized
+netlist, before any later stage had run with spares, and gave the cases S1 to S16. Each
 row gives the failing case, its severity, the fix now in the specification or the flow, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -182,3 +184,99 @@ covers it. Bench runs are named by their ``+test`` argument.
      - low
      - The clock tree section describes the copies and leaf buffers.
      - the specification, section Clock tree
+   * - S1
+     - The reach trial's change list (``tests/eco/trial_reach.eco``) was missing, so ``make eco-trial-reach`` would
+       fail on the file rather than on the spare out of reach.
+     - high
+     - The change list is added.
+     - ``make eco-trial-reach``
+   * - S2
+     - ``make signoff`` does not run the ECO trials, and the trial inputs are kept in ``tests/eco/`` rather than
+       beside the flow.
+     - note
+     - None. The trials run on a copy of the release database after its sign-off, with ``make eco-trial``, and
+       ``tests/`` holds every test input.
+     - ``make eco-trial``
+   * - S3
+     - The trial change list was derived anew from the RTL and the synthesized netlist. D of ``reply_status[1]`` is
+       NOT ``copy_response``, D of ``reply_status[0]`` is ``copy_response`` AND ``response_status[0]``, and their OR
+       is the patched function, so no fault was shown.
+     - none shown
+     - None.
+     - sign-off ``equiv`` of the trial against the patched RTL's synthesis
+   * - S4
+     - Synthesis of the patched RTL names bit 0 ``reply_status[0]$_SDFF_PN1_`` while the layout keeps
+       ``$_SDFF_PN0_``, so equivalence rests on the check's matching of renamed registers.
+     - low
+     - None.
+     - sign-off ``equiv`` of the trial
+   * - S5
+     - The spare flops have their clock tied low, so they are unclocked registers with no counterpart in the
+       synthesized netlist, which a timing or equivalence check could reject.
+     - medium
+     - None needed if the checks accept them.
+     - ``signoff --early`` on the clocked database (constrained, sdc, exceptions); sign-off ``structure``, ``equiv``,
+       ``rtl``, ``clocks`` and ``slack`` on the release database
+   * - S6
+     - Reach was measured only on the placed database, before the clock tree, repair and legalization moved cells.
+     - medium
+     - The floorplan check measures the distance from every logic cell to the nearest free spare of each kind on the
+       database it is given, and fails over 40 um.
+     - ``make floorplan-final`` on the release database
+   * - S7
+     - The 40 um is a distance between cell centres to the cell that a change list names, not a routed length, and a
+       kind is in reach only for the first fix in an island.
+     - low
+     - None. The stage reports the paths through every changed net, and the trial's ``slack`` judges them.
+     - ``make eco-trial`` (``reports/eco_paths.rpt``, sign-off ``slack``)
+   * - S8
+     - The specification said the reach held for any kind rather than each, placed the locator under the north pins,
+       named the flow's tie cell wrongly and gave a gated-flop share with spares that no script prints.
+     - low
+     - The Spare cells section is corrected.
+     - the specification, section Spare cells
+   * - S9
+     - A used spare keeps its ``spare_*`` name, so the floorplan check would call its connected output a fault and
+       the cell counts would still count it as a spare.
+     - medium
+     - The floorplan check counts a spare whose output drives a net as in use. The other counts still go by name,
+       which only an ECO database would show.
+     - the floorplan check on the trial's ECO database
+   * - S10
+     - The tie cell of a used spare keeps driving a net with no load, and its wire is removed.
+     - low
+     - None.
+     - sign-off ``lvs`` and ``structure`` of the trial
+   * - S11
+     - The detailed router runs on the whole design and may touch nets beyond the changed ones, and the stage ran at
+       a thread count other than the flow's.
+     - low
+     - The stage runs at 8 threads, as the flow's routing does.
+     - sign-off ``frozen`` of the trial (base layers; its figure of rerouted nets)
+   * - S12
+     - A net name with an escaped bus index could be missed in the timing session, and the path report would then
+       fail after the database was written.
+     - low
+     - The stage looks the changed nets up with ``get_nets`` and stops on any it cannot find.
+     - ``make eco-trial-status``
+   * - S13
+     - The changed register ends the listed ring crossing, which the trial's sign-off left out.
+     - medium
+     - The trial's sign-off runs ``crossings`` too.
+     - sign-off ``crossings`` of the trial
+   * - S14
+     - The trial takes whatever database the build folder holds, which could be rebuilt from a later commit.
+     - low
+     - The stage logs the sha256 of its start database, which the run record compares with the release database.
+     - the trial's ``eco.log``
+   * - S15
+     - The self-test picked its damaged spares by a name pattern that also matches their tie cells.
+     - low
+     - The pattern leaves tie cells out.
+     - the floorplan check's self-test
+   * - S16
+     - No spare floats, toggles, sits in a scan chain or on a clock tree, or is sized, buffered or moved: every input
+       is on its tie, outputs are open, and the cells are FIRM and dont-touch, so no fault was shown.
+     - none shown
+     - None.
+     - the floorplan check (``floorplan_spares``, ``floorplan_scan_chains``); ``make scan-shift``

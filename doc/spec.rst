@@ -293,26 +293,27 @@ two-input gates, sometimes an AND-OR term, or a bit of datapath, which needs an 
      - a register of the design's own scan flavour, for a missing pipeline or state bit
 
 MAJ, though common, sits only in the multiplier's compressor trees, where a fix would not be a single gate. Each
-spare has a tie cell of its own (``TIELOx1_ASAP7_75t_R``) that holds every input low, as the flow ties its other
-constant inputs, and its outputs are open, so no spare toggles or loads a net. A spare flop thus has clock, D, SI and
+spare has a tie cell of its own (``TIELOx1_ASAP7_75t_R``) that holds every input low, as every constant input of the
+netlist has its own tie cell, and its outputs are open, so no spare toggles or loads a net. A spare flop thus has clock, D, SI and
 SE low: it is on no clock tree and in no scan chain. An island is 14 spares and 14 ties, 2.27 um2.
 
 The spare stage (``flow/spares.tcl``) runs on the placed database. It takes the units, the RTL's instances one or two
 levels below the top, from the placed cells that keep a unit's name (registers, clock gates), and gives each unit
 islands in proportion to its named cells, at least one for a unit of 100 named cells or more, placed by k-means over
-those cells' places. So the islands follow the data flow: the input stage, aligner and locator under the north pins,
-the reducer and extractor, the multiplier and issue queue, the predictor and round decision, the output queue towards
-the south pins, the exception queue, ring agent and ring node by the east edge. Wherever a logic cell is still more
-than 34 um from every island, the farthest one gets an island of its own, and the units' share shrinks until all
+those cells' places. So the islands follow each unit's own registers wherever placement put them: the input stage,
+aligner, locator, extractor and reducer of the front end, the multiplier, issue queue, predictor and round decision of
+the scaler, the table, the output queue, the exception queue, the ring agent and ring node, and the counters. Wherever a logic cell is still more
+than 30 um from every island, the farthest one gets an island of its own, and the units' share shrinks until all
 islands together are about 1% of the standard-cell area. The islands' cells are legalized to the nearest free sites
 with every other cell held, then fixed (FIRM) and marked dont-touch with their tie nets, so that sizing, buffering,
 timing repair and the ECO stage's swaps leave them alone; the scan, clock gate and clock tree steps skip every
 ``spare_*`` cell by name. The stage fails if any logic cell is more than 40 um, by Manhattan distance between cell
-centres, from the nearest spare of any kind.
+centres, from the nearest spare of each kind, and the floorplan check measures the same on the final database.
 
-The spares stay in the sign-off netlist. They do not count towards the utilization of the floorplan check, nor
-towards the gated-flop and SLVT shares, which give the figure with the spares beside it; the power ratios count their
-leakage, and give the ratio without them beside it. ``flow/eco_metal.tcl`` uses them: see the integration notes,
+The spares stay in the sign-off netlist. They count towards neither the utilization of the floorplan check nor the
+gated-flop and SLVT shares, and the utilization and the SLVT share are also given with them. The power ratios count
+their leakage, and give the ratios without them beside it. A spare that an ECO has used keeps its name, and the
+floorplan check counts it as in use rather than free. ``flow/eco_metal.tcl`` uses them: see the integration notes,
 Metal-only ECO.
 
 Clock tree

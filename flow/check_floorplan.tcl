@@ -88,7 +88,7 @@ if {$self_test} {
 
   # A spare gate's input moves from its tie cell to a logic net, and a spare flop leaves its fixed place.
   foreach inst [$block getInsts] {
-    if {[string match spare_*_NAND2x1_* [$inst getName]]} { set loose $inst; break }
+    if {[string match spare_*_NAND2x1_* [$inst getName]] && ![string match *_tie_* [$inst getName]]} { set loose $inst; break }
   }
   if {[info exists loose]} {
     $loose setDoNotTouch 0
@@ -98,7 +98,7 @@ if {$self_test} {
     lappend expected floorplan_spares [$loose getName]
   }
   foreach inst [$block getInsts] {
-    if {[string match spare_*_SDFHx1_* [$inst getName]]} { set moved_spare $inst; break }
+    if {[string match spare_*_SDFHx1_* [$inst getName]] && ![string match *_tie_* [$inst getName]]} { set moved_spare $inst; break }
   }
   if {[info exists moved_spare]} {
     $moved_spare setPlacementStatus PLACED
@@ -481,11 +481,15 @@ if {!$stitched} {
 # spare cells
 # Every spare_* cell but a tie has each input on the net of a spare tie cell (TIELO) that drives nothing else, and
 # every output open, so that it neither toggles nor loads a net; spare flops thus have clock, D, SI and SE low. Each
-# spare and tie is fixed in place and kept from sizing and buffering (dont-touch), and each tie net too. A database
-# from before the spare stage has none, and the check does not apply.
+# spare and tie is fixed in place and kept from sizing and buffering (dont-touch), and each tie net too. A spare whose
+# output drives a net has been used by a metal-only ECO and is counted apart. Every logic cell must lie within 40 um,
+# by Manhattan distance between cell centres, of a free spare of each kind. A database from before the spare stage
+# has none, and the check does not apply.
 set problems {}
 set spare_count 0
 set tie_count 0
+set used {}
+set kinds [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} continue
@@ -505,7 +509,17 @@ foreach inst [$block getInsts] {
     if {[llength [$net getBTerms]]} { lappend problems "tie $name drives a port" }
     continue
   }
+  set in_use 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set in_use 1 }
+  }
+  if {$in_use} {
+    lappend used $name
+    continue
+  }
   incr spare_count
+  set box [$inst getBBox]
+  dict lappend kinds $master [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       set net [$iterm getNet]
@@ -519,10 +533,38 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$spare_count + $tie_count == 0} {
+if {$spare_count + $tie_count + [llength $used] == 0} {
   report floorplan_spares N/A "not yet applicable, the database has no spare cells" {}
 } else {
-  verdict floorplan_spares "$spare_count spare cells and $tie_count ties" $problems
+  # Logic cell places are rounded to 1 um here, which moves a distance by at most 1 um.
+  set micron [dbu 1.0]
+  set points [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    dict set points [expr {([$box xMin] + [$box xMax]) / 2 / $micron}],[expr {([$box yMin] + [$box yMax]) / 2 / $micron}] 1
+  }
+  set reach {}
+  dict for {master places} $kinds {
+    set worst 0
+    dict for {key -} $points {
+      lassign [split $key ,] px py
+      set x [expr {$px * $micron + $micron / 2}]
+      set y [expr {$py * $micron + $micron / 2}]
+      set nearest -1
+      foreach place $places {
+        set d [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+        if {$nearest < 0 || $d < $nearest} { set nearest $d }
+      }
+      set worst [expr {max($worst, $nearest)}]
+    }
+    lappend reach [format "%s %.1f" [lindex [split $master _] 0] [um $worst]]
+    if {[um $worst] > 40.0} { lappend problems [format "a logic cell is %.1f um from the nearest free %s" [um $worst] $master] }
+  }
+  verdict floorplan_spares [format "%d free spare cells, %d in use, %d ties; farthest logic cell from each kind (um): %s" \
+    $spare_count [llength $used] $tie_count [join $reach {, }]] $problems
 }
 
 # routing layers

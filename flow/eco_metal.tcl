@@ -22,6 +22,7 @@ set reach_um [expr {[info exists ::env(ECO_REACH_UM)] ? $::env(ECO_REACH_UM) : 4
 set reports $eco_dir/reports
 file mkdir $reports
 
+puts "eco: start database $eco_dir/start.odb sha256 [lindex [exec sha256sum $eco_dir/start.odb] 0]"
 read_db $eco_dir/start.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -248,8 +249,12 @@ read_spef -corner slow $eco_dir/eco.spef
 read_spef -corner fast $eco_dir/eco.spef
 set through {}
 dict for {name net} $touched {
-  set sta_net [sta::find_net $name]
-  if {$sta_net ne "NULL" && $sta_net ne ""} { lappend through $sta_net }
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  if {$loads == 0} continue
+  set sta_net [get_nets -quiet $name]
+  if {[llength $sta_net] != 1} { error "eco: no timing net for $name" }
+  lappend through $sta_net
 }
 foreach {kind corner} {max slow min slow min fast} {
   report_checks -path_delay $kind -corner $corner -through $through -format full_clock_expanded -digits 1 \

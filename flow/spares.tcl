@@ -39,9 +39,10 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 # spare of each kind, by Manhattan distance between cell centres.
 set area_share 0.01
 set reach_limit_um 40.0
-# Islands are first put at most this far from every logic cell, which leaves room for the spread of an island's
-# cells around its centre when they are legalised.
-set reach_target_um 34.0
+# Islands are first put at most this far from every logic cell. The margin covers the spread of an island's cells
+# when they are legalised and the cells that later stages add: with 34 um here, a repeater that repair put in the empty
+# east end of the clocked database lay 41.5 um from the nearest spare NOR2.
+set reach_target_um 30.0
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -179,11 +180,11 @@ proc choose_islands {budget} {
   }
   return [list $islands $lines]
 }
-# The units' share of islands shrinks until the islands with those added for reach are within 5% of the budget.
+# The units' share of islands shrinks until the islands with those added for reach are within 10% of the budget.
 for {set units_budget $island_budget} {$units_budget > 0} {incr units_budget -1} {
   lassign [choose_islands $units_budget] islands lines
   puts "spares: $units_budget islands by unit give [llength $islands] in all"
-  if {[llength $islands] <= 1.05 * $island_budget} break
+  if {[llength $islands] <= 1.10 * $island_budget} break
 }
 foreach line $lines { puts $line }
 

@@ -3,14 +3,16 @@
 # eco-trial runs both trials from committed files, each in a build folder of its own that it empties first; the
 # release database is only read. The first implements tests/eco/trial_status.eco, which carries out
 # tests/eco/trial_status.patch, and the signoff command judges it with signoff/npe_slice_eco.toml: frozen against the
-# release database, equiv against the patched RTL's synthesis, drc, lvs and slack. The second asks for more XOR2
+# release database, equiv against the patched RTL's synthesis, crossings (the changed register ends a listed
+# crossing), drc, lvs and slack. The second asks for more XOR2
 # spares near one cell than lie within reach, and passes only when the stage stops, naming that cell and the
 # distance, and writes no database.
 
 .PHONY: eco-trial eco-trial-status eco-trial-reach
 
 ECO_BUILD ?= build/eco
-ECO_THREADS ?= 4
+# Detailed routing repeats exactly at a fixed thread count, the flow's 8.
+ECO_THREADS ?= 8
 ECO_SIGNOFF_THREADS ?= 4
 ECO_STATUS := $(ECO_BUILD)/trial_status
 ECO_REACH := $(ECO_BUILD)/trial_reach
@@ -35,7 +37,7 @@ eco-trial-status: $(FLOW_BUILD)/6_final.odb
 	  -rd tech_file=$(ECO_STATUS)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_STATUS)/logs/gds.log 2>&1
 	signoff run signoff/npe_slice_eco.toml -D flow=$(FLOW_BUILD) -D trial=$(ECO_STATUS) \
-	  --only frozen,equiv,drc,lvs,slack -j $(ECO_SIGNOFF_THREADS) --out $(ECO_STATUS)/signoff \
+	  --only frozen,equiv,crossings,drc,lvs,slack -j $(ECO_SIGNOFF_THREADS) --out $(ECO_STATUS)/signoff \
 	  2>&1 | tee $(ECO_STATUS)/logs/signoff.log
 
 # The stage must exit non-zero with the reach message and leave no database.

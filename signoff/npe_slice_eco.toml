@@ -1,6 +1,6 @@
 # Sign-off of a metal-only ECO trial (make eco-trial): the final database after flow/eco_metal.tcl has implemented a
-# change list on a copy of the release database. Only frozen, equiv, drc, lvs and slack are run on it. The modes,
-# macros, scan insertion, crossings and port settings below are those of signoff/npe_slice.toml.
+# change list on a copy of the release database. Only frozen, equiv, crossings, drc, lvs and slack are run on it.
+# The modes, macros, scan insertion, crossings and port settings below are those of signoff/npe_slice.toml.
 include = "signoff/npe_slice.limits.toml"
 name = "npe_slice_eco"
 design = "design.json"

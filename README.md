@@ -113,15 +113,15 @@ is required.
 |---|---|
 | `make ci` | the test command: model checks, unit benches, sign-off lock, design, bench, coverage and mutants, the flow to global placement (not timing-driven), `signoff --early` and the floorplan and scan check, side by side; prints `N passed, N failed` |
 | `make signoff` | rebuilds the flow to the GDS where inputs changed (from a clean checkout, everything), then runs the `signoff` command and the project's own checks below, each even when an earlier one failed |
-| `make synth` ... `make route`, `make eco`, `make finish`, `make gds` | the flow stages into `build/flow`, each rerun when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make spares`, `make cts` ... `make route`, `make eco`, `make finish`, `make gds` | the flow stages into `build/flow`, each rerun when the content of its inputs changes |
 | `make scan-shift`, `make four-state` | the scan shift simulation through every chain and the four-state reset simulation of the final netlist |
 | `make floorplan-final` | the floorplan and scan targets (utilization, outline, keep-outs, pins, macros, chains, layers) on the final database |
 | `make power`, `make shares` | the power ratios from the testbench's activity, and the gated-flop and SLVT shares |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, netlists, Liberty and SPEF for each corner, SDC, a manifest; the SDC read-back, the clock edges at the clock pins and the clock-to-output spread |
 | `tb/run_bench.sh` | the slice testbench on the RTL |
 | `python3 model/check_model.py`, `python3 model/make_cases.py` | the reference model's checks, and the table and vectors |
+| `make eco-trial` | the metal-only ECO stage's two trials on a copy of the final database in `build/eco`: a changed status code, judged by the `signoff` command (`signoff/npe_slice_eco.toml`), and a change that must stop on a spare out of reach |
 | `$PYTHON_EXE scripts/drc_windows.py`, `$PYTHON_EXE scripts/gds_dates.py` | which windows of the die the drc draws checked, and whether a GDS equals one known by its sha256 but for its dates of streaming |
-| `python3 scripts/drc_seeds.py` | seeds whose drc draw takes in the windows that `drc_windows.py` lists as not yet checked |
 
 Each of the project's own checks runs a self-test that damages its input and must see it fail. `build/` is scratch and
 is never committed. `make picture` draws `runs/layout.png` (needs ImageMagick).
@@ -132,10 +132,10 @@ is never committed. `make picture` draws `runs/layout.png` (needs ImageMagick).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, `npe_pkg.sv` first |
 | `tb/` | the slice testbench, the netlist simulations, the project's SRAM models and a clock-gate model for local simulation |
-| `tests/` | generated vectors (`cases/`) and the unit benches (`unit/`) |
+| `tests/` | generated vectors (`cases/`), the unit benches (`unit/`) and the metal-only ECO trials (`eco/`) |
 | `model/` | the reference model, vector generator and the cycle model of the issue rule |
 | `constraints/` | SDC by mode |
-| `flow/` | ORFS synthesis settings, the Tcl stages from floorplan to ECO and finish, the hand-off views and the floorplan check |
+| `flow/` | ORFS synthesis settings, the Tcl stages from floorplan to ECO and finish, the spare cells, the metal-only ECO stage, the hand-off views and the floorplan check |
 | `scripts/` | the power, share, scan-shift and four-state scripts |
 | `mk/` | make fragments for the checks, CI, sign-off, power, hand-off and netlist simulations |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |

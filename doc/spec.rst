@@ -302,9 +302,10 @@ levels below the top, from the placed cells that keep a unit's name (registers, 
 islands in proportion to its named cells, at least one for a unit of 100 named cells or more, placed by k-means over
 those cells' places. So the islands follow each unit's own registers wherever placement put them: the input stage,
 aligner, locator, extractor and reducer of the front end, the multiplier, issue queue, predictor and round decision of
-the scaler, the table, the output queue, the exception queue, the ring agent and ring node, and the counters. Wherever a logic cell is still more
-than 30 um from every island, the farthest one gets an island of its own, and the units' share shrinks until all
-islands together are about 1% of the standard-cell area. The islands' cells are legalized to the nearest free sites
+the scaler, the table, the output queue, the exception queue, the ring agent and ring node, and the counters.
+Wherever a point of the rows is still more than 34 um from every island, the farthest one gets an island of its own,
+so that the cells that later stages add, repeaters and hold buffers among them, are in reach too. The units' share
+shrinks until all islands together are within 10% of 1% of the standard-cell area. The islands' cells are legalized to the nearest free sites
 with every other cell held, then fixed (FIRM) and marked dont-touch with their tie nets, so that sizing, buffering,
 timing repair and the ECO stage's swaps leave them alone; the scan, clock gate and clock tree steps skip every
 ``spare_*`` cell by name. The stage fails if any logic cell is more than 40 um, by Manhattan distance between cell

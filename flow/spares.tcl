@@ -39,10 +39,9 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 # spare of each kind, by Manhattan distance between cell centres.
 set area_share 0.01
 set reach_limit_um 40.0
-# Islands are first put at most this far from every logic cell. The margin covers the spread of an island's cells
-# when they are legalised and the cells that later stages add: with 34 um here, a repeater that repair put in the empty
-# east end of the clocked database lay 41.5 um from the nearest spare NOR2.
-set reach_target_um 30.0
+# Islands are first put at most this far from every point of the rows, which leaves a margin for the spread of an
+# island's cells when they are legalised.
+set reach_target_um 34.0
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -127,8 +126,8 @@ proc kmeans {points count} {
 }
 
 # reach
-# While some logic cell is farther than the target from every island, the farthest one gets an island of its own.
-# Islands are chosen on the logic cells' places rounded to 1 um; the figures reported at the end use every cell.
+# While some point of the rows is farther than the target from every island, the farthest one gets an island of its
+# own. The figures reported at the end are taken from every logic cell.
 proc farthest {points islands} {
   set worst -1
   set worst_point {}
@@ -143,11 +142,17 @@ proc farthest {points islands} {
   }
   return [list $worst $worst_point]
 }
-set micron [$block getDbUnitsPerMicron]
+# The points to reach are every 2 um along every row rather than the logic cells alone, because later stages put
+# repeaters and hold buffers where no logic stood at placement: with the logic cells as points, a repeater of global
+# routing lay 41.0 um from the nearest XOR2.
+set step [ord::microns_to_dbu 2.0]
 set coarse [dict create]
-foreach point $logic {
-  lassign $point x y
-  dict set coarse [expr {($x / $micron) * $micron + $micron / 2}],[expr {($y / $micron) * $micron + $micron / 2}] 1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2 / $step) * $step + $step / 2}]
+  for {set x [expr {([$box xMin] / $step) * $step + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+    dict set coarse $x,$y 1
+  }
 }
 set coarse [lmap key [dict keys $coarse] { split $key , }]
 

@@ -11,6 +11,9 @@
 .PHONY: eco-trial eco-trial-status eco-trial-reach
 
 ECO_BUILD ?= build/eco
+# The release database; another copy of it may be named, in a folder of its own, as long as the file is 6_final.odb.
+ECO_START_DB ?= $(FLOW_BUILD)/6_final.odb
+ECO_START_DIR = $(patsubst %/,%,$(dir $(ECO_START_DB)))
 # Detailed routing repeats exactly at a fixed thread count, the flow's 8.
 ECO_THREADS ?= 8
 ECO_SIGNOFF_THREADS ?= 4
@@ -20,10 +23,10 @@ ECO_OPENROAD = FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -no_ini
 
 eco-trial: eco-trial-status eco-trial-reach
 
-eco-trial-status: $(FLOW_BUILD)/6_final.odb
+eco-trial-status: $(ECO_START_DB)
 	rm -rf $(ECO_STATUS)
 	mkdir -p $(ECO_STATUS)/logs
-	cp $(FLOW_BUILD)/6_final.odb $(ECO_STATUS)/start.odb
+	cp $(ECO_START_DB) $(ECO_STATUS)/start.odb
 	cp -r rtl $(ECO_STATUS)/rtl
 	cd $(ECO_STATUS) && patch -p1 < $(CURDIR)/tests/eco/trial_status.patch
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_STATUS)/synth RTL_DIR=$(ECO_STATUS)/rtl synth \
@@ -36,17 +39,17 @@ eco-trial-status: $(FLOW_BUILD)/6_final.odb
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(ECO_STATUS)/eco.gds \
 	  -rd tech_file=$(ECO_STATUS)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_STATUS)/logs/gds.log 2>&1
-	signoff run signoff/npe_slice_eco.toml -D flow=$(FLOW_BUILD) -D trial=$(ECO_STATUS) \
+	signoff run signoff/npe_slice_eco.toml -D flow=$(ECO_START_DIR) -D trial=$(ECO_STATUS) \
 	  --only frozen,equiv,crossings,drc,lvs,slack -j $(ECO_SIGNOFF_THREADS) --out $(ECO_STATUS)/signoff \
 	  2>&1 | tee $(ECO_STATUS)/logs/signoff.log
 
 # The stage must exit non-zero with the reach message and leave no database.
 ECO_REACH_MESSAGE := needs a XOR2x1 within 40.0 um of
 
-eco-trial-reach: $(FLOW_BUILD)/6_final.odb
+eco-trial-reach: $(ECO_START_DB)
 	rm -rf $(ECO_REACH)
 	mkdir -p $(ECO_REACH)/logs
-	cp $(FLOW_BUILD)/6_final.odb $(ECO_REACH)/start.odb
+	cp $(ECO_START_DB) $(ECO_REACH)/start.odb
 	@status=0; ECO_DIR=$(ECO_REACH) ECO_CHANGES=tests/eco/trial_reach.eco $(ECO_OPENROAD) flow/eco_metal.tcl \
 	  > $(ECO_REACH)/logs/eco.log 2>&1 || status=$$?; \
 	grep '^eco: ' $(ECO_REACH)/logs/eco.log; \

@@ -53,3 +53,55 @@ so the islands are now put at most 30 um from every logic cell. The units' share
 islands are within 10% of the 1% budget. The stage gave 45 islands (1,260 cells with their ties, 102.35 um2, 1.09%)
 with the farthest logic cell 29.3 to 31.2 um from each kind. The 34 um version ended the clock tree stage with
 setup -0.6 ps and hold -10.4 ps on placement wires, and its global route was stopped for the new islands.
+
+First layout with spares
+------------------------
+
+``make signoff`` ran in a clean clone of 6b68efc with an empty build folder from 21:38, beside CI and the working
+build until 22:28 and alone after that. Its spare stage gave the working build's result to the figure (45 islands,
+1,260 cells, farthest logic cell 29.3 to 31.2 um from each kind). The stages to detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Result
+   * - synthesis and floorplan
+     - 21:44
+     -
+   * - placement
+     - 22:05
+     -
+   * - spare cells
+     - 22:12
+     - 45 islands, 1.09% of the standard-cell area
+   * - clock tree and scan stitching
+     - 22:26
+     - eight chains; setup -0.8 ps, hold +3.9 ps on placement wires
+   * - global route and repair
+     - 23:04
+     - 0 overflow after 10 extra rounds; 26 free-group buffers, 221 hold buffers (release 1.1: 234); setup
+       -18.4 ps, hold +3.5 ps, 16,029 um2 with the macros
+   * - detailed route (8 threads)
+     - 00:32
+     - 20,857 violations in the first pass (release 1.1: 20,860), then 2,541, 1,680, 49, 8, 8 and 0
+
+The floorplan check on a copy of the routed database (``CHECK_DB``, 1 thread) failed the reach of three kinds::
+
+   FAIL floorplan_spares: 630 free spare cells, 0 in use, 630 ties; farthest logic cell from each kind (um):
+     BUFx2 39.8, AO21x1 38.6, XNOR2x1 33.5, OAI21x1 34.4, AOI21x1 34.3, XOR2x1 41.0, OR2x2 38.1, INVx2 40.0,
+     AND2x2 34.5, NAND2x1 33.9, SDFHx1 33.4, NOR2x1 33.1, problems (1): a logic cell is 41.0 um from the nearest
+     free XOR2x1_ASAP7_75t_R
+
+On the clocked database the farthest had been 34.7 um, so the cells that global routing's repair added (109
+repeaters in 65 nets, 15 buffers and 221 hold buffers) went where no logic stood at placement. Since 6b68efc's
+``make signoff`` runs this check on the final database, that run could not have passed, and it was stopped after
+detailed routing. A margin on the logic cells' places cannot bound where later stages put cells, so the islands
+must reach every point of the rows instead.
+
+With the rows as the points to reach, every 2 um along each row, and islands at most 34 um from every such point,
+the spare stage on the same placed database gave 44 islands (1,232 cells with their ties, 100.08 um2, 1.06% of the
+standard-cell area), with every logic cell 34.2 to 35.4 um at most from each kind. Any cell that a later stage
+places on a row is then within about 34 um of an island's centre. Only the spare stage has run with this version;
+the clock tree, routing and the ECO stage have not.

@@ -10,33 +10,35 @@ the chip carries eight.
 ![Routed slice, 442.80 x 88.56 um: front end under the north input pins, the three upright table banks, the scaler and
 multiplier, and the exception queue macro in the north-east corner](runs/layout.png)
 
-This is **release 1.1** (tag v1.1), and the slice is **not signed off**, because the outline goal is open. Its database and
-every figure below come from `make signoff` in a clean clone of commit 35cee59 with an empty build folder, which
-was fast-forwarded to e220a8d during detailed routing (the commits between change only records, this file and the
-run record that the sign-off command compares against, no input of a flow stage). That run rebuilt every stage to
-the GDS, ran the `signoff` command with every check in both modes, the project's own checks and `make handoff`, and
-ended with exit status 0 after 295 minutes (`runs/release_1_1.rst`), which the picture shows. Against release
-1.0 (tag v1.0), release 1.1 has the RTL of b4cf6a3, which lowers the energy per field at sparse load
-(`runs/power.rst`), and an ECO step that puts a clock buffer ahead of each of the two port registers clocked too
-early (`runs/route6.rst`). On a second machine, `make gds` in a clean clone of the tag gave the same final database
-to the byte, and a GDS that differs from the release GDS only in its date of streaming (`runs/release_1_1.rst`).
+The latest release is **release 1.1**, built from commit 35cee59, and the slice is **not signed off**, because the
+outline goal is open. Releases are named by the commit that their `make signoff` ran in (`runs/releases.rst`). Every
+figure below comes from release 1.1's run: `make signoff` in a clean clone of 35cee59 with an empty build folder,
+fast-forwarded to e220a8d during detailed routing by commits that changed only records and this file. It rebuilt every
+stage to the GDS, ran the `signoff` command with every check in both modes, the project's own checks and
+`make handoff`, and ended with exit status 0 after 295 minutes (`runs/release_1_1.rst`), which the picture shows. A
+clean clone of 981d157, whose flow inputs are those of 35cee59, rebuilt the same database to the byte in 172 minutes.
 
 The `signoff` command ended in SIGNOFF OPEN: 29 checks passed, and the only failure is the outline goal, which
 stands in `signoff/pending` (`runs/excerpts/signoff_release_1_1.txt`). With `--release`, which allows nothing open, it
 ended in SIGNOFF FAIL on the same database on the same goal alone, with 29 checks passed
 (`runs/excerpts/signoff_release_run_1_1.txt`).
 
+Since 6b68efc the flow puts spare cells into the layout and has a metal-only ECO stage, so the current commit no longer
+builds the release 1.1 database. 45 islands of 14 spare cells, each with its own tie cell, lie along each unit's logic
+(1.09% of the standard-cell area), and `flow/eco_metal.tcl` implements a gate-level change list by reconnecting pins
+of placed cells only (`runs/spare_cells.rst`). Release 1.2, the first layout with them, is **not cut yet**. TBD_R12
+
 ## Targets and results
 
 Sign-off figures are from the `signoff` command, the others from the project's scripts, all from `make signoff` in
-the clean clone of 35cee59 (release 1.1). Release 1.0's figures are in `runs/release_1_0.rst`.
+the clean clone of 35cee59 (release 1.1), whose layout has no spare cells. Release 1.0's figures are in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured |
 |---|---|---|
 | sign-off command, every check, both modes | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, outline goal open |
 | setup at SS, extracted, 5% OCV | 0 ps | +1.7 ps |
 | hold at SS, TT and FF | 0 ps | +5.1 ps at FF |
-| port skew, core_clk | at most 58.8 ps | 43.4 ps at SS |
+| port skew at SS, each clock | at most 58.8 ps | 43.4 ps core_clk, 44.4 ps ring_clk (the sign-off command gives the larger) |
 | clock pin slew at TT, at the registers | at most 60 ps | 24.3 ps |
 | static IR drop | at most 2% per rail | 0.66% VDD, 0.61% VSS |
 | idle power, standard cells at TT | at most 15% of full load | 9.78% (2.52 of 25.77 mW) |
@@ -49,7 +51,7 @@ the clean clone of 35cee59 (release 1.1). Release 1.0's figures are in `runs/rel
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,951 after synthesis, 70,474 routed (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 6.6 minutes at 9f15147 |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 20 minutes at 6b68efc beside a flow build (6.6 minutes at 9f15147 alone) |
 
 SRAM power is an estimate from the macros' typical-only views and is left out of the ratios.
 
@@ -73,8 +75,8 @@ Closed:
   and the commit that the power report names.
 - DRC covers the whole die. The drc check runs the deck on a draw of 81 of the 405 windows. On the GDS of the
   second rebuild, which equals the release GDS but for its date, 138 draws passed (the default, seeds 1 to 119 and
-  18 seeds that `scripts/drc_seeds.py` chose for the windows left) and together checked all 405 windows
-  (`runs/release_1_1.rst`).
+  18 further seeds chosen for the windows left) and together checked all 405 windows (`runs/release_1_1.rst`). The
+  script that chose those seeds copied the drc check's own draw and is removed; further draws take seeds in order.
 - Every layout figure of the integration notes is generated from the final database and its hand-off steps
   (`scripts/pin_table.tcl`), the clock edges at the clock pins, the clock-to-output spread at FF, the port slack, the
   IR-drop share left to the chip and the scan load time among them, and the text quotes none by hand.

@@ -9,7 +9,8 @@ clock gates with the chain ends) were reviewed the same way and gave the cases C
 (gate copies of up to 32 registers, each with its leaf buffers) was reviewed on its placed and clocked database and
 gave the cases C5 to C14, whose figures are estimates on global-route wires at TT unless a row says otherwise. The
 spare cells and the metal-only ECO stage were reviewed on their code, the spare stage's run and the synthesized
-netlist, before any later stage had run with spares, and gave the cases S1 to S16. Each
+netlist, before any later stage had run with spares, and gave the cases S1 to S16. The metal-only ECO stage has
+not yet routed its trial, so the cases that rest on the trial's sign-off are not yet covered. Each
 row gives the failing case, its severity, the fix now in the specification or the flow, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 

@@ -29,3 +29,6 @@ A clean checkout of 981d157, whose flow inputs are those of 35cee59, ran ``make 
 on an otherwise idle machine in 172 minutes and rebuilt the release 1.1 database to the byte, with the same verdict
 and figures. Its sign-off report gives the port skew as 44.4 ps, the larger of the two clocks (``ring_clk``), where
 the release 1.1 README gave 43.4 ps for ``core_clk``.
+
+Release 1.2, the first with spare cells, is not cut. ``make signoff`` in a clean clone of 6b68efc stopped in the
+timing ECO stage after 179 minutes (``spare_cells.rst``).

@@ -351,3 +351,14 @@ changed the design are beside this file.
      - 138 drc draws passed, 405 of 405 windows
      - as above
      - ``release_1_1.rst``
+   * - first layout with spare cells
+     - b4cf6a3
+     - ``make signoff`` in a clean clone of 6b68efc: detailed route, then the timing ECO stage failed to place four
+       hold cells at table bank 1
+     - -18.4 (global route), +3.9 after the ECO's swaps (its own session)
+     - -138.5 (global route)
+     - +3.5 (global route)
+     - 0
+     - 0 (router)
+     -
+     - ``spare_cells.rst``

@@ -105,3 +105,42 @@ the spare stage on the same placed database gave 44 islands (1,232 cells with th
 standard-cell area), with every logic cell 34.2 to 35.4 um at most from each kind. Any cell that a later stage
 places on a row is then within about 34 um of an island's centre. Only the spare stage has run with this version;
 the clock tree, routing and the ECO stage have not.
+
+Timing ECO of the first layout with spares
+------------------------------------------
+
+The flow's timing ECO stage on that routed database began well: 117 SLVT swaps took setup at SS from -13.1 to
++3.9 ps in its own session (release 1.1: +1.4 ps after 393 swaps), and the same two port registers as in release
+1.1 got their clock buffers (-60.1 to -38.2 ps and -55.8 to -34.0 ps from the mean at SS). Seven endpoints needed hold
+cells. Four of them, at the write-data pins of table bank 1, could not be legalised with every other cell locked::
+
+   eco: HB2xp67_ASAP7_75t_R at u_table.g_bank[1].u_bank.u_macro/wd_in[121], hold -4.7 to 20.1 ps at SS and FF
+   [INFO DPL-0034] Detailed placement failed on the following 4 instances:
+   [INFO DPL-0035]  eco_hold_015558
+   ...
+   [ERROR DPL-0036] Detailed placement failed.
+
+So ``make signoff`` of 6b68efc stopped at the ECO stage after 179 minutes, with exit status 2. Release 1.1's layout
+placed its hold cells there, and the likely cause is a spare island in the free sites beside the bank's pin edge,
+which the hold cells needed. That was not confirmed: the island places near bank 1 and the free sites there were not
+looked at.
+
+Metal-only ECO on a copy of the routed database
+-----------------------------------------------
+
+With no final database, both trials ran on a copy of the routed database (``make eco-trial
+ECO_START_DB=<copy>/6_final.odb``). The reach trial passed: the stage took ``spare_reach_1_XOR2x1_0``, 2.9 um from
+``output545``, and then stopped, naming the cell and the distance, and wrote no database::
+
+   eco: STOP tests/eco/trial_reach.eco:5: flip5 needs a XOR2x1 within 40.0 um of output546, and the nearest free
+   one, spare_reach_8_XOR2x1_0, is 45.5 um away
+
+The status trial made its edits (``spare_reach_18_OR2x2_0``, 15.2 um from the register; four nets to route again)
+and then stopped in the detailed router, which found no access point for a pin far from the change::
+
+   [ERROR DRT-1231] Pin u_output_queue.entry\[1924\]$_DFF_P_/SE does not have access point
+
+So the stage has not yet written a changed database, and the sign-off command has not judged a trial: ``frozen``,
+``equiv``, ``crossings``, ``drc``, ``lvs`` and ``slack`` of the trial are not run. The timing ECO stage's own detailed
+routing runs in a session that places fill again first (``flow/eco_apply.tcl``); whether that, or its pin access, is
+what the metal-only stage lacks was not found.

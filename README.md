@@ -26,7 +26,13 @@ ended in SIGNOFF FAIL on the same database on the same goal alone, with 29 check
 Since 6b68efc the flow puts spare cells into the layout and has a metal-only ECO stage, so the current commit no longer
 builds the release 1.1 database. 45 islands of 14 spare cells, each with its own tie cell, lie along each unit's logic
 (1.09% of the standard-cell area), and `flow/eco_metal.tcl` implements a gate-level change list by reconnecting pins
-of placed cells only (`runs/spare_cells.rst`). Release 1.2, the first layout with them, is **not cut yet**. TBD_R12
+of placed cells only (`runs/spare_cells.rst`). Release 1.2, the first layout with them, is **not cut yet**.
+`make signoff` in a clean clone of 6b68efc routed the layout with 0 violations and its timing ECO reached +3.9 ps of
+setup at SS in its own session, but the ECO stage could not place four hold cells at table bank 1's write-data pins,
+and the run stopped there. On its routed database a repeater of global routing lay 41.0 um from the nearest spare
+XOR2, over the 40 um reach, so the current flow (e1619ef) spreads the islands over every point of the rows; only its
+spare stage has run. The metal-only ECO stage stopped on its first trial in the detailed router (no access point for
+a pin far from the change), and stopped as it must on its second, a spare out of reach (`runs/spare_cells.rst`).
 
 ## Targets and results
 
@@ -85,6 +91,10 @@ Closed:
   model as the fast one and sees it fail on 105 arcs (`runs/release_1_1.rst`, Timing views at each corner).
 
 Open:
+
+- Release 1.2. The timing ECO stage cannot place four hold cells beside table bank 1 in the layout with spare cells,
+  the spare layout of e1619ef has not been routed, and the metal-only ECO stage has not yet routed a change, so no
+  trial has been judged by the `signoff` command (`frozen`, `equiv`, `crossings`, `drc`, `lvs`, `slack`).
 
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.1% against 52%) are both set by the
   upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal.

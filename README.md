@@ -57,7 +57,7 @@ the clean clone of 35cee59 (release 1.1), whose layout has no spare cells. Relea
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,951 after synthesis, 70,474 routed (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 20 minutes at 6b68efc beside a flow build (6.6 minutes at 9f15147 alone) |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 17.3 minutes at a0edf19 (the spare stage now runs in CI) |
 
 SRAM power is an estimate from the macros' typical-only views and is left out of the ratios.
 

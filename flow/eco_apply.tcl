@@ -147,6 +147,28 @@ foreach pin $early_clock {
   lappend inserted $inst
 }
 
+# A register's delay cell goes at the register. A macro's goes just beyond the rows' halo at the macro edge nearest
+# its pin, since the macro's origin lies far from its pins and no fill is taken out there to make room.
+proc hold_cell_location {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock]} {
+    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  }
+  set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set step_x [ord::microns_to_dbu 4.0]
+  set step_y [ord::microns_to_dbu 1.6]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step_x}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step_x}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step_y}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step_y}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # hold endpoints, with the clock buffers in place
 set endpoints {}
 foreach corner {slow fast} {
@@ -176,12 +198,10 @@ foreach pin $endpoints {
   set hold_before [endpoint_slack $pin min {slow fast}]
   set setup_before [endpoint_slack $pin max slow]
   set target [expr {[lsearch -exact $port_endpoints $pin] >= 0 ? $port_target : $hold_target}]
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
   set name eco_hold_$index
   incr index
-  insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $pin -location \
-    [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name $name \
-    -net_name ${name}_net
+  insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $pin -location [hold_cell_location $pin] \
+    -buffer_name $name -net_name ${name}_net
   # insert_buffer may add a number to the names it is given, so the new cell is found as the endpoint's driver.
   set inst NULL
   foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {

@@ -40,19 +40,15 @@ module npe_input_control #(
   end
 
   // output queue credit
-  // The value computed in cycle e is loaded at edge e+1 and decides the acceptance at edge e+2, while the present
-  // value of the flop still allows one at edge e+1. Two more fields can therefore join the sum of the output queue's
-  // occupancy and the fields in flight, so in_tready is set only while that sum is at most OUTPUT_ENTRIES - 2, and a
-  // result never finds the queue full whatever out_tready does. With out_tready high a result is written at most 20
-  // edges after its last beat and leaves at the next edge, so only fields accepted at edges e-20 to e are counted at
-  // edge e. That is at most 21, and 21 + 2 <= 24 keeps in_tready high at one field per cycle.
-  localparam int CREDIT_MARGIN = 2;
-
+  // The flop loaded at edge e decides the acceptance at edge e+1, so the sum of the output queue's occupancy and the
+  // fields in flight, with the field accepted at edge e, must stay at most OUTPUT_ENTRIES - 1. A result then never
+  // finds the queue full whatever out_tready does. With out_tready high a result leaves at most 21 edges after its
+  // last beat, so the sum is at most 21 and in_tready stays high at one field per cycle.
   logic [5:0] committed;
   logic credit_ok;
 
   assign committed = 6'(output_occupancy) + 6'(in_flight);
-  assign credit_ok = committed <= 6'(OUTPUT_ENTRIES - CREDIT_MARGIN);
+  assign credit_ok = last_accepted ? (committed <= 6'(OUTPUT_ENTRIES - 2)) : (committed <= 6'(OUTPUT_ENTRIES - 1));
 
   // prediction holes
   // An idle edge must not stand in for a prediction's hole: its empty slot can reach the multiplier while nobody
@@ -68,16 +64,17 @@ module npe_input_control #(
   end
 
   // owed slots
+  // A slot requested in this cycle is owed from this edge on, so only the slots owed before it can be repaid here.
   logic [4:0] owed;
-  logic [4:0] owed_total;
+  logic [1:0] requested;
   logic repay;
   logic [4:0] owed_after;
   logic slots_clear;
 
-  assign owed_total = owed + 5'(recirculate_slot_request) + 5'(table_slot_request);
-  assign repay = (owed_total != 5'd0) & ~last_accepted & ~prediction_hole;
-  assign owed_after = owed_total - 5'(repay);
-  assign slots_clear = (owed_total == 5'd0) | ((owed_total == 5'd1) & repay);
+  assign requested = 2'(recirculate_slot_request) + 2'(table_slot_request);
+  assign repay = (owed != 5'd0) & ~last_accepted & ~prediction_hole;
+  assign owed_after = owed - 5'(repay) + 5'(requested);
+  assign slots_clear = ((owed == 5'd0) | ((owed == 5'd1) & repay)) & (requested == 2'd0);
 
   always_ff @(posedge clock) begin
     if (reset) begin

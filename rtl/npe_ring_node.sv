@@ -99,8 +99,9 @@ module npe_ring_node (
 
   // receive state
   // A frame that starts while a response goes out, or one for this slice while a command is open, is skipped whole.
+  // In reset the state follows ring_in_valid, so that only a frame still passing at the reset's last edge is skipped.
   always_ff @(posedge ring_clock) begin
-    if (ring_reset) begin
+    if (ring_reset & ring_in_valid) begin
       receive_state <= RECEIVE_SKIP;
     end else if (~ring_in_valid) begin
       receive_state <= RECEIVE_IDLE;

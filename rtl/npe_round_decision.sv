@@ -49,6 +49,10 @@ module npe_round_decision
   assign grant = needs_second & wait_ok;
   assign deadline = needs_second & ~wait_ok;
 
+  // The input control counts an unpredicted grant in the cycle it is decided, so that its slot is owed from the
+  // grant edge and in_tready is already low at the next one.
+  assign recirculate_slot_request = grant & ~predicted;
+
   // correction of a second product
   logic [63:0] second_high;
   logic [64:0] low_sum;
@@ -153,12 +157,10 @@ module npe_round_decision
   always_ff @(posedge clock) begin
     if (reset) begin
       field_valid <= 1'b0;
-      recirculate_slot_request <= 1'b0;
       second_pass_event <= 1'b0;
       deadline_event <= 1'b0;
     end else begin
       field_valid <= product_valid & ~grant;
-      recirculate_slot_request <= grant & ~predicted;
       second_pass_event <= grant;
       deadline_event <= deadline;
     end

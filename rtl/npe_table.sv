@@ -26,6 +26,7 @@ module npe_table (
 
   assign write_capture = write_request & ~write_pending;
   assign write_go = write_pending & ~table_read_valid;
+  assign table_slot_request = write_capture;
 
   npe_clock_gate u_write_gate (
     .clock(clock),
@@ -42,11 +43,9 @@ module npe_table (
   always_ff @(posedge clock) begin
     if (reset) begin
       write_pending <= 1'b0;
-      table_slot_request <= 1'b0;
       write_done <= 1'b0;
     end else begin
       write_pending <= write_capture | (write_pending & ~write_go);
-      table_slot_request <= write_capture;
       write_done <= write_go;
     end
   end

@@ -142,7 +142,8 @@ Each field gets one result, decided in this order:
    * - no significant digit (the value is zero)
      - 0
      - signed zero
-   * - more than 19 significant digits (reason 1), or more than 3 significant exponent digits (reason 2)
+   * - more than 19 significant digits (reason 1), or more than 3 significant exponent digits (reason 2) (reason 1 when
+       both hold)
      - 1, or 3 with no queue room
      - 0
    * - q below -342
@@ -162,7 +163,8 @@ own copy, found by tag. A result other than status 0 carries a data word of zero
 The fast path computes the correctly rounded value for every field it finishes. A field escalates from the fast path
 with reason 3 when its product is still ambiguous after the second pass, which the reference model has never seen
 happen, and with reason 4 when the issue rule below refuses its second pass. A field escalates only if an exception
-queue entry and a place in the 4-place write buffer can be reserved when the decision is made. Otherwise it gets
+queue entry and a place in the 4-place write buffer can be reserved when the decision is made; the place that the
+buffer writes to the queue in that cycle counts as free. Otherwise it gets
 status 3. The buffer writes one entry per cycle into the queue, so escalations at up to one per cycle always find a
 place while the queue has room.
 
@@ -175,7 +177,7 @@ always arrival order, because a field that takes a second pass finishes four cyc
 tag.
 
 With ``out_tready`` high, a field's result is on ``out_tvalid`` at most 20 core cycles after the edge that accepted its
-last beat: 12 cycles for a field with one pass, 16 with a second pass, plus the cycles it waited for the multiplier.
+last beat, unless results held back by an earlier stall still wait in the output queue at that edge: 12 cycles for a field with one pass, 16 with a second pass, plus the cycles it waited for the multiplier.
 When ``out_tready`` is low the results wait in a 24-entry output queue, and ``in_tready`` falls before that queue could
 overflow. No result is ever dropped.
 
@@ -188,7 +190,8 @@ time, and the input repays that slot with one cycle in which no last beat is acc
 Exact binary fractions (such as ``2.5``, ``0.75`` and ``0.03125``) are the common ambiguous case. The slice predicts
 them when they have 1 to 17 significant digits, q is from -27 to -1, and w is a multiple of 5 to the power -q. For each
 predicted field ``in_tready`` is low at the eighth edge after its last beat, so that edge accepts no beat. A zero is
-never predicted, because its product is not ambiguous.
+never predicted, because its product is not ambiguous. A field that is malformed, longer than ``SLOT_CHARS`` or without
+its first beat is never predicted.
 
 Other second passes, and table writes from the ring, each owe one slot. An owed slot is repaid by the next edge at
 which no last beat is accepted, for whatever reason other than a prediction, so gaps in the traffic repay them without
@@ -325,7 +328,7 @@ so software loads it before it sets the enable bit.
    * - 0
      - fields accepted (last beats)
    * - 1 to 4
-     - results with status 0, 1, 2 and 3
+     - results with status 0, 1, 2 and 3, counted as each result enters the output queue
    * - 5
      - second passes issued
    * - 6
@@ -355,8 +358,10 @@ never a mix of old and new data.
 
 A ring reset alone flushes the ring node and leaves the core running. A command that the core had already copied is
 completed, including a table write, but its response is not sent. After the reset the node ignores bytes until
-``ring_in_valid`` has been low for one cycle, so a byte in the middle of a passing frame is never taken as a hop count.
-``ring_out_valid`` is low during the reset. The first frame that starts after ``ring_in_valid`` has been low is handled
+``ring_in_valid`` has been low for one cycle (a low cycle at the last edge of the reset counts, so a frame may start in
+the first ring cycle after the reset ends), so a byte in the middle of a passing frame is never taken as a hop count.
+``ring_out_valid`` falls at the third ring edge after the pin falls (a byte taken at the second edge is still sent)
+and stays low during the reset. The first frame that starts after ``ring_in_valid`` has been low is handled
 normally.
 
 Where requests meet

@@ -83,7 +83,8 @@
       "+test=resets",
       "+test=rewrite",
       "+test=corner",
-      "+test=ring"
+      "+test=ring",
+      "+test=ports"
     ]
   },
   "spec": "doc/spec.rst",

@@ -355,9 +355,10 @@ module npe_slice_tb;
   bit idle_garbage = 1'b0;
 
   // output handshake control
-  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_ONCE} ready_mode_t;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 100;
+  int ready_once_edge = -1;
 
   // reset pins
   int core_reset_request = 0;
@@ -438,6 +439,10 @@ module npe_slice_tb;
 
   // edge after which in_tready was first high once the core reset pin had risen
   int ready_return_edge = NEVER;
+
+  // in_tready at each edge, recorded while a directed test looks at single edges
+  bit trace_ready = 1'b0;
+  bit ready_at_edge[int];
 
   function automatic void clear_windows();
     for (int i = 0; i < WINDOWS; i++) begin
@@ -821,6 +826,11 @@ module npe_slice_tb;
     case (ready_mode)
       READY_ALWAYS: out_tready = 1'b1;
       READY_NEVER: out_tready = 1'b0;
+      READY_ONCE: begin
+        out_tready = 1'b1;
+        ready_mode = READY_NEVER;
+        ready_once_edge = core_edge;
+      end
       default: out_tready = (random_below(100) < ready_percent);
     endcase
   endfunction
@@ -918,6 +928,9 @@ module npe_slice_tb;
       end
       if (in_tready && ready_return_edge == NEVER && k > core_reset_rise) begin
         ready_return_edge = k - 1;
+      end
+      if (trace_ready) begin
+        ready_at_edge[k] = in_tready;
       end
     end
 
@@ -1076,6 +1089,23 @@ module npe_slice_tb;
     ring_tx.push_back(item);
     item.reset_cycles = 0;
     for (int i = 0; i < cycles + 2; i++) begin
+      ring_tx.push_back(item);
+    end
+  endfunction
+
+  // A ring reset of n cycles followed directly by the next item, which is then sampled at the third ring edge after
+  // ring_rst_n rises, the first edge after the reset ends. ring_in_valid is low from the cycle before the pin falls.
+  function automatic void push_bare_ring_reset(int cycles);
+    ring_item_t item;
+    item.valid = 1'b0;
+    item.data = 8'h00;
+    item.frame_start = 1'b0;
+    item.reset_cycles = 0;
+    ring_tx.push_back(item);
+    item.reset_cycles = cycles;
+    ring_tx.push_back(item);
+    item.reset_cycles = 0;
+    for (int i = 0; i < cycles + 1; i++) begin
       ring_tx.push_back(item);
     end
   endfunction
@@ -2819,6 +2849,220 @@ module npe_slice_tb;
       check_counters("ring, end");
     endtask
 
+    // ---------------------------------------------------------------------------------------------------------------
+    // Directed tests at the ports
+
+    function record_queue_t one_pass_fields();
+      record_queue_t ordinary = ordinary_fields();
+      record_queue_t chosen;
+      foreach (ordinary[i]) begin
+        if (ordinary[i].status == STATUS_VALUE && ordinary[i].reason == REASON_NONE
+            && ordinary[i].length <= SLOT_CHARS) begin
+          chosen.push_back(ordinary[i]);
+        end
+      end
+      return chosen;
+    endfunction
+
+    function int results_taken();
+      return results_by_status[0] + results_by_status[1] + results_by_status[2] + results_by_status[3];
+    endfunction
+
+    // An unpredicted second pass granted at edge 10 owes its slot from that edge, so in_tready is low at edge 11
+    // even though a last beat was accepted at edge 10, and the gap at edge 11 repays the slot.
+    task test_owed_slot(record_queue_t ordinary, field_record_t ambiguous);
+      int unsigned passes_before;
+      int unsigned passes_after;
+      int model_before = model_second_passes;
+      int timed_before = latency_samples;
+      int results_before = results_taken();
+      int ambiguous_tag;
+      int accept = -1;
+      int waited = 0;
+
+      read_counter(5, passes_before);
+      ready_at_edge.delete();
+      trace_ready = 1'b1;
+
+      // twelve fields, the ambiguous one, sixteen fields
+      for (int i = 0; i < 12; i++) begin
+        void'(queue_field(ordinary[i], options(0, BEAT_BYTES, 0, 1)));
+      end
+      ambiguous_tag = queue_field(ambiguous, options(0, BEAT_BYTES, 0, 1));
+      for (int i = 12; i < 28; i++) begin
+        void'(queue_field(ordinary[i], options(0, BEAT_BYTES, 0, 1)));
+      end
+      while (!flight.exists(ambiguous_tag) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (flight.exists(ambiguous_tag)) begin
+        accept = flight[ambiguous_tag].accept;
+      end
+      wait_idle("owed slot", 4000);
+      trace_ready = 1'b0;
+
+      if (accept < 0) begin
+        report_error("owed slot: the field with the unpredicted second pass was never accepted");
+        return;
+      end
+      for (int n = -11; n <= 12; n++) begin
+        if (!ready_at_edge.exists(accept + n)) begin
+          report_error($sformatf("testbench: in_tready was not recorded at edge %0d", accept + n));
+          return;
+        end
+      end
+
+      // back to back up to the grant
+      for (int n = -11; n <= 10; n++) begin
+        if (!ready_at_edge[accept + n]) begin
+          report_error($sformatf("owed slot: in_tready low at edge %0d from the last beat of '%s', before its second pass was granted at edge 10 with nothing owed",
+                                 n, text_string(ambiguous)));
+        end
+      end
+
+      $display("note: owed slot: tag %0d accepted at edge %0d, in_tready %0d %0d %0d at its edges 10, 11 and 12",
+               ambiguous_tag, accept, ready_at_edge[accept + 10], ready_at_edge[accept + 11], ready_at_edge[accept + 12]);
+
+      // owed from the grant edge, repaid by the gap
+      if (ready_at_edge[accept + 11]) begin
+        report_error($sformatf("owed slot: in_tready high at edge 11 from the last beat of '%s' (tag %0d), although its unpredicted second pass was granted at edge 10, which owes a slot from that edge, so in_tready must be low at the next edge",
+                               text_string(ambiguous), ambiguous_tag));
+      end else if (!ready_at_edge[accept + 12]) begin
+        report_error($sformatf("owed slot: in_tready low at edge 12 from the last beat of '%s' (tag %0d), although the edge 11 without a last beat repaid the only owed slot",
+                               text_string(ambiguous), ambiguous_tag));
+      end
+
+      // the second pass was granted, and every result was timed
+      read_counter(5, passes_after);
+      if (passes_after - passes_before != 1 || model_second_passes - model_before != 1) begin
+        report_error($sformatf("owed slot: counter 5 rose by %0d and the issue rule granted %0d second passes, expected exactly one for '%s'",
+                               passes_after - passes_before, model_second_passes - model_before,
+                               text_string(ambiguous)));
+      end
+      if (results_taken() - results_before != 29 || latency_samples - timed_before != 29) begin
+        report_error($sformatf("owed slot: %0d results, %0d of them timed, expected 29 of each",
+                               results_taken() - results_before, latency_samples - timed_before));
+      end
+    endtask
+
+    // With every accepted field's result waiting in the full output queue, one transfer frees one entry. in_tready
+    // may miss that transfer for one edge, so it must be high at edge t + 2 and take exactly one more field.
+    task test_output_credit(record_queue_t ordinary);
+      int results_before = results_taken();
+      int accepted_before;
+      int results_at_pulse;
+      int pulse_edge;
+
+      ready_mode = READY_NEVER;
+      wait_core(2);
+      ready_at_edge.delete();
+      trace_ready = 1'b1;
+      for (int i = 28; i < 68; i++) begin
+        void'(queue_field(ordinary[i], options(0, BEAT_BYTES, 0, 2)));
+      end
+
+      // queue full with every result waiting
+      wait_core(60);
+      if (flight.size() != OUTPUT_QUEUE_ENTRIES || !out_tvalid) begin
+        report_error($sformatf("output credit: %0d fields held with out_tready low (out_tvalid %0d), expected the %0d-entry output queue to fill",
+                               flight.size(), out_tvalid, OUTPUT_QUEUE_ENTRIES));
+      end
+
+      // one transfer at edge t
+      accepted_before = fields_accepted;
+      results_at_pulse = results_taken();
+      ready_mode = READY_ONCE;
+      wait (ready_mode == READY_NEVER);
+      pulse_edge = ready_once_edge;
+      wait_core(40);
+      trace_ready = 1'b0;
+      if (results_taken() - results_at_pulse != 1) begin
+        report_error($sformatf("output credit: %0d results transferred with out_tready high for the one edge %0d, expected one",
+                               results_taken() - results_at_pulse, pulse_edge));
+      end
+      if (!ready_at_edge.exists(pulse_edge + 2) || !ready_at_edge[pulse_edge + 2]) begin
+        report_error($sformatf("output credit: in_tready low at edge %0d, two edges after the transfer at edge %0d left 23 results in the %0d-entry output queue and none in flight, so the queue could take a result for every accepted field",
+                               pulse_edge + 2, pulse_edge, OUTPUT_QUEUE_ENTRIES));
+      end
+      if (fields_accepted - accepted_before != 1 || flight.size() != OUTPUT_QUEUE_ENTRIES) begin
+        report_error($sformatf("output credit: %0d fields accepted in the 40 cycles after the transfer and %0d held, expected exactly one more to fill the %0d-entry output queue again",
+                               fields_accepted - accepted_before, flight.size(), OUTPUT_QUEUE_ENTRIES));
+      end
+
+      // drain
+      ready_mode = READY_ALWAYS;
+      wait_idle("output credit", 4000);
+      if (results_taken() - results_before != 40) begin
+        report_error($sformatf("output credit: %0d of 40 results came out", results_taken() - results_before));
+      end
+    endtask
+
+    // A frame whose first byte is sampled in the first ring cycle after a ring reset ends, with ring_in_valid low
+    // through the reset, is handled normally.
+    task test_first_ring_cycle();
+      ring_frame frame;
+      int unsigned value;
+      string what;
+
+      // read counter 0
+      for (int cycles = 3; cycles <= 5; cycles++) begin
+        what = $sformatf("first ring cycle after a %0d-cycle ring reset, read counter 0", cycles);
+        wait_ring(10);
+        check_ring_quiet(what);
+        push_bare_ring_reset(cycles);
+        push_frame({8'h00, 8'h02, 8'h00}, -1, 0);
+        wait_ring_sent();
+        if (ring_last_start != ring_reset_rise + 2) begin
+          report_error($sformatf("testbench: %s started at ring edge %0d, not at the third edge after ring_rst_n rose (%0d)",
+                                 what, ring_last_start, ring_reset_rise + 2));
+        end
+        ring_wait_frame(frame, 400);
+        if (frame == null) begin
+          report_error($sformatf("%s: no response to 00 02 00 sampled at the third ring edge after ring_rst_n rose, although the first frame that starts after ring_in_valid has been low must be handled normally",
+                                 what));
+        end else if (check_response(what, frame, 8'h02, 8'h00, 4)) begin
+          value = {frame.bytes[3], frame.bytes[4], frame.bytes[5], frame.bytes[6]};
+          if (value != fields_accepted) begin
+            report_error($sformatf("%s: counter 0 is %0d, expected %0d", what, value, fields_accepted));
+          end
+        end
+      end
+
+      // frame for the slice after next
+      for (int cycles = 3; cycles <= 5; cycles++) begin
+        what = $sformatf("first ring cycle after a %0d-cycle ring reset, hop 2", cycles);
+        wait_ring(10);
+        check_ring_quiet(what);
+        push_bare_ring_reset(cycles);
+        expect_forwarded(what, {8'h02, 8'h02, 8'h00});
+        if (ring_last_start != ring_reset_rise + 2) begin
+          report_error($sformatf("testbench: %s started at ring edge %0d, not at the third edge after ring_rst_n rose (%0d)",
+                                 what, ring_last_start, ring_reset_rise + 2));
+        end
+      end
+      wait_ring(20);
+      check_ring_quiet("first ring cycle after a ring reset");
+    endtask
+
+    // Owed-slot timing, output-queue credit and the first ring cycle after a ring reset
+    task run_ports();
+      record_queue_t ordinary = one_pass_fields();
+      record_queue_t ambiguous;
+      ambiguous.push_back(typed_record("+29664079592411412.5E-2", 64'd296640795924114125, -3, 64'h42f0dcb1_14456922));
+      ambiguous[0].second_pass = 1'b1;
+      if (ordinary.size() < 68) begin
+        report_error($sformatf("ports: only %0d one-pass fields", ordinary.size()));
+        return;
+      end
+      start_slice(join_powers(collect_powers(ordinary[0:67]), collect_powers(ambiguous)));
+      test_owed_slot(ordinary, ambiguous[0]);
+      test_output_credit(ordinary);
+      test_first_ring_cycle();
+      drain_queue("ports");
+      check_counters("ports");
+    endtask
+
   endclass
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -2884,6 +3128,7 @@ module npe_slice_tb;
       "rewrite": test.run_rewrite();
       "corner": test.run_corner();
       "ring": test.run_ring();
+      "ports": test.run_ports();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     test.wait_idle("end of run", 4000);

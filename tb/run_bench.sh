@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 build=build/tb
 period_ns=1.176
-runs=(workload idle load25 backpressure fractions burst escalations resets rewrite corner ring)
+runs=(workload idle load25 backpressure fractions burst escalations resets rewrite corner ring ports)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

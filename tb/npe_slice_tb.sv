@@ -2090,9 +2090,11 @@ module npe_slice_tb;
       wait_idle("escalations, reads during traffic", 20000);
       drain_queue("escalations, reads during traffic");
 
-      // Twelve unpredicted fields in a row have their last four second passes refused on the deadline in four
-      // consecutive cycles, while text escalations behind them are decided one per cycle. The write buffer then takes
-      // two entries a cycle and writes one, so it fills and the last text escalation of those cycles finds no place.
+      // Twelve unpredicted fields, with two ordinary ones after the first, have five second passes refused on the
+      // deadline. Their value escalations at PACK fall within six cycles, and text escalations behind them are decided
+      // in all of those cycles but one. The write buffer takes two entries in four of those cycles and one in the
+      // others, so it fills and the last text escalation finds no place. Without the two ordinary fields only three
+      // second passes are refused, because in_tready already falls at the edge after the first unpredicted grant.
       // Every round stores one entry more than a multiple of four, padded with single text escalations, so that the
       // full buffer meets each of its four places in turn.
       buffer_refusals = 0;
@@ -2106,7 +2108,10 @@ module npe_slice_tb;
         for (int i = 0; i < 8; i++) begin
           traffic.push_back(ordinary[10 + i]);
         end
-        for (int i = 0; i < 12; i++) begin
+        traffic.push_back(unpredicted[0]);
+        traffic.push_back(ordinary[18]);
+        traffic.push_back(ordinary[19]);
+        for (int i = 1; i < 12; i++) begin
           traffic.push_back(unpredicted[i]);
         end
         for (int i = 0; i < 16; i++) begin

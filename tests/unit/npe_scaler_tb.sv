@@ -339,9 +339,13 @@ module npe_scaler_tb;
     end
     check_pulse("second_pass_event", second_pass_event, expect_second_event.exists(edge_index), edge_index);
     check_pulse("deadline_event", deadline_event, expect_deadline_event.exists(edge_index), edge_index);
+    check_pulse("predict_slot_request", predict_slot_request, expect_predict.exists(edge_index), edge_index);
+  endtask
+
+  // The slot request of an unpredicted grant is in the cycle that decides the grant, before the edge that issues it.
+  task automatic check_decision(int edge_index);
     check_pulse("recirculate_slot_request", recirculate_slot_request, expect_recirculate.exists(edge_index),
                 edge_index);
-    check_pulse("predict_slot_request", predict_slot_request, expect_predict.exists(edge_index), edge_index);
   endtask
 
   // operand isolation
@@ -400,7 +404,7 @@ module npe_scaler_tb;
             grant = 1'b1;
             grants++;
             expect_second_event[edge_index + 1] = 1'b1;
-            if (!fields[product].predicted) expect_recirculate[edge_index + 1] = 1'b1;
+            if (!fields[product].predicted) expect_recirculate[edge_index] = 1'b1;
             else predicted_grants[fields[product].waited > 3 ? 3 : fields[product].waited]++;
           end else begin
             denials++;
@@ -467,8 +471,9 @@ module npe_scaler_tb;
     end
   endtask
 
-  // Fields are accepted at the ports five edges before they reach the scaler. A slot request
-  // is repaid by an edge with no accepted field.
+  // Fields are accepted at the ports five edges before they reach the scaler. A slot requested
+  // in the cycle before an edge is owed from that edge, so only a later edge with no accepted
+  // field repays it.
   task automatic accept(int edge_index, bit offered, field_t f);
     bit accepted;
     accepted = offered && (in_ready || !repay_slots);
@@ -477,8 +482,8 @@ module npe_scaler_tb;
       fields.push_back(f);
       arrival_id[edge_index + 5] = fields.size() - 1;
     end
-    owed = owed + requests_seen - (accepted ? 0 : 1);
-    if (owed < 0) owed = 0;
+    if (owed > 0 && !accepted) owed--;
+    owed = owed + requests_seen;
     in_ready = owed == 0;
   endtask
 
@@ -497,6 +502,7 @@ module npe_scaler_tb;
     requests_seen = int'(predict_slot_request) + int'(recirculate_slot_request);
     drive(edge_count);
     model_cycle(edge_count);
+    check_decision(edge_count);
     edge_count++;
   endtask
 
@@ -539,6 +545,7 @@ module npe_scaler_tb;
     #1;
     check_outputs(edge_count);
     drive(edge_count);
+    check_decision(edge_count);
     edge_count++;
     requests_seen = 0;
     release_reset = 1'b1;

@@ -171,7 +171,6 @@ module npe_storage_tb;
   bit tm_entry_known = 0;
   logic [127:0] tm_entry;
   bit tm_done = 0;
-  bit tm_slot = 0;
 
   // exception queue model
   logic [255:0] qm_buffer [$];
@@ -207,7 +206,6 @@ module npe_storage_tb;
     tm_pending = 0;
     tm_stage_valid = 0;
     tm_done = 0;
-    tm_slot = 0;
     qm_buffer.delete();
     qm_sram.delete();
     qm_read_pending = 0;
@@ -229,7 +227,7 @@ module npe_storage_tb;
     bit t_go;
     logic [2:0] t_enable;
     bit t_done_next;
-    bit t_slot_next;
+    bit t_capture;
     bit t_pending_next;
     bit t_stage_valid_next;
     bit t_stage_known_next;
@@ -245,7 +243,7 @@ module npe_storage_tb;
     bit o_valid_expected;
     bit o_advance;
     bit i_accept;
-    int i_total;
+    int i_requested;
     bit i_repay;
     int i_owed_next;
     bit i_ready_next;
@@ -279,13 +277,14 @@ module npe_storage_tb;
     end else if (tm_pending) begin
       t_enable[tm_index[9:8]] = 1'b1;
     end
+    t_capture = t_write_request && !tm_pending;
     if (!reset) begin
       check(u_table.bank_enable == t_enable, $sformatf("bank enables %b, expected %b", u_table.bank_enable, t_enable));
       check(u_table.write_go == t_go, "table write cycle");
+      check(t_slot_request == t_capture, "table_slot_request in the cycle in which the write becomes pending");
     end
     t_done_next = t_go;
-    t_slot_next = t_write_request && !tm_pending;
-    t_pending_next = t_slot_next || (tm_pending && !t_go);
+    t_pending_next = t_capture || (tm_pending && !t_go);
     t_stage_valid_next = t_read_valid;
     t_stage_known_next = tm_known[t_read_index];
     t_stage_data_next = tm_memory[t_read_index];
@@ -313,10 +312,13 @@ module npe_storage_tb;
     check(i_tready == (im_ready && !reset), $sformatf("in_tready %b before the edge, expected %b", i_tready, im_ready && !reset));
     i_accept = i_tvalid && im_ready && !reset && i_last;
     check(i_field_accepted == i_accept, "field_accepted");
-    i_total = im_owed + int'(i_recirculate) + int'(i_table);
-    i_repay = i_total > 0 && !i_accept && !im_hole;
-    i_owed_next = i_total - int'(i_repay);
-    i_ready_next = i_enable && (int'(i_occupancy) + im_in_flight <= 22) && i_owed_next == 0 && !i_predict;
+    // A slot requested in this cycle is owed from this edge on, so this edge repays only older ones. The field
+    // accepted at this edge needs an output queue entry as well.
+    i_requested = int'(i_recirculate) + int'(i_table);
+    i_repay = im_owed > 0 && !i_accept && !im_hole;
+    i_owed_next = im_owed - int'(i_repay) + i_requested;
+    i_ready_next = i_enable && (int'(i_occupancy) + im_in_flight + int'(i_accept) <= 23) && i_owed_next == 0
+                   && !i_predict;
     i_in_flight_next = im_in_flight + int'(i_accept) - int'(i_result);
 
     if (loop_mode && i_accept) begin
@@ -347,13 +349,12 @@ module npe_storage_tb;
         tm_memory[tm_index] = tm_data;
         tm_known[tm_index] = 1;
       end
-      if (t_slot_next) begin
+      if (t_capture) begin
         tm_index = t_write_index;
         tm_data = t_write_data;
       end
       tm_pending = t_pending_next;
       tm_done = t_done_next;
-      tm_slot = t_slot_next;
 
       // exception queue, after the edge
       qm_read_done = q_read_finish;
@@ -411,7 +412,7 @@ module npe_storage_tb;
 
     // compare
     check(t_write_done == tm_done, "write_done");
-    check(t_slot_request == tm_slot, "table_slot_request");
+    check(t_slot_request == (t_write_request && !tm_pending), "table_slot_request after the edge");
     if (tm_entry_known) begin
       check(t_entry == tm_entry, $sformatf("table entry %h, expected %h", t_entry, tm_entry));
     end
@@ -610,11 +611,12 @@ module npe_storage_tb;
     t_write_data = new_data;
     t_read_valid = 1'b1;
     t_read_index = 10'(index);
+    #1;
+    check(t_slot_request, "slot request in the cycle in which the write becomes pending");
     cycle();
-    check(t_slot_request, "slot request pulse after the write becomes pending");
+    check(!t_slot_request, "slot request lasts one cycle while the request is held");
     t_write_request = 1'b0;
     cycle();
-    check(!t_slot_request, "slot request lasts one cycle");
     check(t_entry == old_data, "first lookup sees the old word");
     check(!t_write_done, "write not yet done");
     t_read_valid = 1'b0;
@@ -635,7 +637,7 @@ module npe_storage_tb;
     for (int c = 0; c < 2000; c++) begin
       t_read_valid = ($urandom_range(99) < 80);
       t_read_index = 10'(table_indices[$urandom_range(table_indices.size() - 1)]);
-      t_write_request = !tm_pending && !t_slot_request && ($urandom_range(99) < 10);
+      t_write_request = !tm_pending && ($urandom_range(99) < 10);
       t_write_index = 10'(table_indices[$urandom_range(table_indices.size() - 1)]);
       t_write_data = random_word();
       cycle();
@@ -1008,14 +1010,22 @@ module npe_storage_tb;
     run_fields(8, trace);
     check(trace[0] == 0 && trace[1] == 0 && trace[2] == 0 && count_low(trace) == 3, $sformatf("three slots give three low cycles (%p)", trace));
 
-    // a gap in the traffic repays an owed slot, in_tready stays high
+    // a gap repays an owed slot, but not the gap at the edge from which it is owed
     i_recirculate = 1'b1;
     i_tvalid = 1'b0;
     cycle();
     i_recirculate = 1'b0;
-    check(i_tready, "gap repays the slot");
+    check(!i_tready, "a gap in the cycle of the request does not repay it");
+    cycle();
+    check(i_tready, "the next gap repays the slot");
     run_fields(4, trace);
     check(count_low(trace) == 0, "no low cycle after a gap");
+    i_table = 1'b1;
+    cycle();
+    i_table = 1'b0;
+    check(!i_tready, "a gap in the cycle of a table request does not repay it");
+    cycle();
+    check(i_tready, "the next gap repays the table slot");
 
     // a gap never stands in for a prediction's own hole
     i_predict = 1'b1;
@@ -1037,13 +1047,15 @@ module npe_storage_tb;
     run_fields(6, trace);
     check(trace[0] == 0 && count_low(trace) == 1, $sformatf("hole and owed slot give two low cycles (%p)", trace));
 
-    // a beat that is not a last beat repays too
+    // a non-last beat at the edge of the request does not repay it, the next edge does
     i_recirculate = 1'b1;
     i_tvalid = 1'b1;
     i_last = 1'b0;
     cycle();
     i_recirculate = 1'b0;
-    check(i_tready, "non-last beat repays the slot");
+    check(!i_tready, "a non-last beat in the cycle of the request does not repay it");
+    cycle();
+    check(i_tready, "the next edge without a last beat repays the slot");
     run_fields(4, trace);
     check(count_low(trace) == 0, "no low cycle after a non-last beat");
 
@@ -1083,7 +1095,7 @@ module npe_storage_tb;
     core_reset(2);
     i_enable = 1'b1;
     i_result_drive = 1'b0;
-    // 22 committed keeps in_tready, 23 drops it
+    // 23 committed keeps in_tready unless a field is accepted at the edge that loads it, 24 drops it
     i_occupancy_drive = 5'd20;
     cycles(2);
     run_fields(2, trace);
@@ -1091,13 +1103,30 @@ module npe_storage_tb;
     check(im_in_flight == 2 && i_tready, "22 committed keeps in_tready high");
     i_occupancy_drive = 5'd21;
     cycle();
-    check(!i_tready, "23 committed lowers in_tready");
+    check(i_tready, "23 committed and no field accepted keeps in_tready high");
+    i_tvalid = 1'b1;
+    i_last = 1'b1;
+    cycle();
+    i_tvalid = 1'b0;
+    i_last = 1'b0;
+    check(im_in_flight == 3 && !i_tready, "23 committed and a field accepted at the loading edge lowers in_tready");
+    i_occupancy_drive = 5'd20;
+    cycle();
+    check(i_tready, "23 committed and no field accepted sets in_tready again");
+    i_occupancy_drive = 5'd21;
+    cycle();
+    check(!i_tready, "24 committed lowers in_tready");
     // results moving into the queue change nothing
     i_result_drive = 1'b1;
-    i_occupancy_drive = 5'd22;
     cycle();
     i_result_drive = 1'b0;
+    i_occupancy_drive = 5'd22;
+    cycle();
+    check(u_input.in_flight == 2 && !i_tready, "a result moved into the queue keeps 24 committed and in_tready low");
+    i_result_drive = 1'b1;
     i_occupancy_drive = 5'd20;
+    cycle();
+    i_result_drive = 1'b0;
     cycle();
     check(u_input.in_flight == 1 && i_tready, "one in flight and 20 stored keeps in_tready high");
     i_result_drive = 1'b1;

@@ -111,8 +111,8 @@ whose start the slice did not see, which happens only after a core reset. Such a
 * while the enable bit is clear;
 * when the output queue could not take a result for every field already accepted;
 * at the eighth edge after the last beat of a predicted exact binary fraction (see throughput below);
-* for one cycle for each slot owed to an unpredicted second pass or a table write from the ring, unless a cycle in
-  which no last beat was accepted has already repaid it.
+* at the edge after a slot becomes owed to an unpredicted second pass or a table write from the ring, and at every
+  later edge while a slot is still owed (see throughput below).
 
 Field text and results
 ----------------------
@@ -193,9 +193,10 @@ predicted field ``in_tready`` is low at the eighth edge after its last beat, so 
 never predicted, because its product is not ambiguous. A field that is malformed, longer than ``SLOT_CHARS`` or without
 its first beat is never predicted.
 
-Other second passes, and table writes from the ring, each owe one slot. An owed slot is repaid by the next edge at
-which no last beat is accepted, for whatever reason other than a prediction, so gaps in the traffic repay them without
-holding ``in_tready`` low. While a slot is still owed, ``in_tready`` is low at the next edge.
+Other second passes, and table writes from the ring, each owe one slot, from the edge that grants the pass or takes
+the write. An owed slot is repaid by the next later edge at which no last beat is accepted, for whatever reason other
+than a prediction. While a slot is still owed, ``in_tready`` is low at the next edge, so each such slot costs one edge
+without a last beat (for example, a pass granted at edge 10 after a field's last beat keeps edge 11 free).
 
 Fields wait in an issue queue in front of the multiplier when a second pass takes the slot. The second pass of a field
 is granted only if that field itself waited at most 4 cycles and no waiting field has already waited 8 cycles.

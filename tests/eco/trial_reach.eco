@@ -1,13 +1,23 @@
-# Change list that flow/eco_metal.tcl must refuse. It would invert bits 4 and 5 of ring_out_data while scan_en is
-# high, with two XOR2 beside the ring output buffers at the east edge. Only one island lies within 40 um of them, so
-# the second XOR2 is out of reach and the stage must stop, naming output546 and the distance.
-spare flip4 XOR2x1 near output545
-spare flip5 XOR2x1 near output546
-connect flip4/A pin:output545/A
-connect flip4/B pin:input456/Y
-connect output545/A new:eco_ring_out_data_4
+# Change list that flow/eco_metal.tcl must refuse. It would invert bits 3, 4, 6 and 7 of ring_out_data while scan_en
+# is high, with four XOR2 beside the ring output buffers at the east edge. Only three islands lie within 40 um of
+# those buffers, so the fourth XOR2 is out of reach and the stage must stop, naming output547 and the distance.
+spare flip3 XOR2x1 near output543
+spare flip4 XOR2x1 near output544
+spare flip6 XOR2x1 near output546
+spare flip7 XOR2x1 near output547
+connect flip3/A pin:output543/A
+connect flip3/B pin:input455/Y
+connect output543/A new:eco_ring_out_data_3
+connect flip3/Y new:eco_ring_out_data_3
+connect flip4/A pin:output544/A
+connect flip4/B pin:input455/Y
+connect output544/A new:eco_ring_out_data_4
 connect flip4/Y new:eco_ring_out_data_4
-connect flip5/A pin:output546/A
-connect flip5/B pin:input456/Y
-connect output546/A new:eco_ring_out_data_5
-connect flip5/Y new:eco_ring_out_data_5
+connect flip6/A pin:output546/A
+connect flip6/B pin:input455/Y
+connect output546/A new:eco_ring_out_data_6
+connect flip6/Y new:eco_ring_out_data_6
+connect flip7/A pin:output547/A
+connect flip7/B pin:input455/Y
+connect output547/A new:eco_ring_out_data_7
+connect flip7/Y new:eco_ring_out_data_7

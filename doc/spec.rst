@@ -305,7 +305,9 @@ aligner, locator, extractor and reducer of the front end, the multiplier, issue 
 the scaler, the table, the output queue, the exception queue, the ring agent and ring node, and the counters.
 Wherever a point of the rows is still more than 34 um from every island, the farthest one gets an island of its own,
 so that the cells that later stages add, repeaters and hold buffers among them, are in reach too. The units' share
-shrinks until all islands together are within 10% of 1% of the standard-cell area. The islands' cells are legalized to the nearest free sites
+shrinks until all islands together are within 10% of 1% of the standard-cell area, or to one island for each unit if
+the reach islands alone take more. Reach comes first, so on this netlist the layout has 48 islands, 1.17% of the
+standard-cell area at placement. The islands' cells are legalized to the nearest free sites
 with every other cell held, then fixed (FIRM) and marked dont-touch with their tie nets, so that sizing, buffering,
 timing repair and the ECO stage's swaps leave them alone; the scan, clock gate and clock tree steps skip every
 ``spare_*`` cell by name. The stage fails if any logic cell is more than 40 um, by Manhattan distance between cell

@@ -39,7 +39,8 @@ SPARES_INPUTS = $(FLOW_BUILD)/3_place.odb flow/kit.tcl flow/spares.tcl
 CTS_INPUTS = $(FLOW_BUILD)/3_1_spares.odb flow/kit.tcl flow/clock_gates.tcl flow/scan.tcl flow/cts.tcl constraints/func.sdc
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/kit.tcl flow/global_route.tcl constraints/func.sdc
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
-ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/kit.tcl flow/eco.tcl flow/eco_apply.tcl constraints/func.sdc
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/kit.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl \
+	constraints/func.sdc
 FINISH_INPUTS = $(FLOW_BUILD)/5_2_eco.odb flow/kit.tcl flow/finish.tcl constraints/func.sdc
 
 # A stage reruns when the content of its inputs changes: the hash file is rewritten only then.

@@ -285,7 +285,8 @@ if {[llength $inserted]} {
   check_placement -verbose
 
   set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+  source flow/eco_route.tcl
+  eco_detailed_route $reports/5_2_eco_drc.rpt touched
   set violations [detailed_route_num_drvs]
   puts "eco: $violations violations after detailed routing"
   # The router reports no opens, so every net that lost its wires, or had none, must have one now.

@@ -215,25 +215,8 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again: [join [dict keys $touched] {, }]"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that the change did not touch. That net
-# then loses its wires too, and the router runs again, at most four times.
-set rounds 0
-while {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
-  incr rounds
-  if {$rounds > 4 || ![regexp {Pin (\S+) does not have access point} $message -> blocked]} {
-    error "eco: detailed routing stopped: $message"
-  }
-  set inst_name [string range $blocked 0 [expr {[string last / $blocked] - 1}]]
-  set term_name [string range $blocked [expr {[string last / $blocked] + 1}] end]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { error "eco: the router names a pin of no instance: $blocked" }
-  set net [[$inst findITerm $term_name] getNet]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "eco: pin $blocked has no access point and no wire to free" }
-  puts "eco: $blocked has no access point, so net [$net getName] loses its wires and is routed again"
-  odb::dbWire_destroy [$net getWire]
-  dict set touched [$net getName] $net
-}
+source flow/eco_route.tcl
+eco_detailed_route $reports/eco_drc.rpt touched
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after detailed routing"
 dict for {name net} $touched {

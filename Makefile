@@ -120,7 +120,14 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
 $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/eco.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_2_eco.log
-	$(OPENROAD_ROUTE) flow/eco_apply.tcl 2>&1 | tee -a $(FLOW_BUILD)/logs/5_2_eco.log
+	rm -f $(FLOW_BUILD)/5_2_eco_free_nets.txt
+	for round in 1 2 3 4 5; do \
+	  status=0; \
+	  ECO_FREE_NETS=$(FLOW_BUILD)/5_2_eco_free_nets.txt $(OPENROAD_ROUTE) flow/eco_apply.tcl 2>&1 | \
+	    tee -a $(FLOW_BUILD)/logs/5_2_eco.log || status=$$?; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	exit 1
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/finish.hash
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports

@@ -267,6 +267,8 @@ if {[llength $inserted]} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
+  source flow/eco_route.tcl
+  eco_free_nets touched
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -285,8 +287,7 @@ if {[llength $inserted]} {
   check_placement -verbose
 
   set_routing_layers -signal M2-M7 -clock M4-M7
-  source flow/eco_route.tcl
-  eco_detailed_route $reports/5_2_eco_drc.rpt touched
+  eco_detailed_route $reports/5_2_eco_drc.rpt
   set violations [detailed_route_num_drvs]
   puts "eco: $violations violations after detailed routing"
   # The router reports no opens, so every net that lost its wires, or had none, must have one now.

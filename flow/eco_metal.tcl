@@ -208,6 +208,8 @@ if {[llength [$block getInsts]] != $instances_before} { error "eco: the instance
 foreach object $held { $object setDoNotTouch 1 }
 
 # Each changed net loses its wires and is routed again. A tie net left with no load keeps its tie cell, unrouted.
+source flow/eco_route.tcl
+eco_free_nets touched
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -215,8 +217,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again: [join [dict keys $touched] {, }]"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-source flow/eco_route.tcl
-eco_detailed_route $reports/eco_drc.rpt touched
+eco_detailed_route $reports/eco_drc.rpt
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after detailed routing"
 dict for {name net} $touched {

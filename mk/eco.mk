@@ -31,8 +31,13 @@ eco-trial-status: $(ECO_START_DB)
 	cd $(ECO_STATUS) && patch -p1 < $(CURDIR)/tests/eco/trial_status.patch
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_STATUS)/synth RTL_DIR=$(ECO_STATUS)/rtl synth \
 	  > $(ECO_STATUS)/logs/synth.log 2>&1
-	ECO_DIR=$(ECO_STATUS) ECO_CHANGES=tests/eco/trial_status.eco $(ECO_OPENROAD) flow/eco_metal.tcl 2>&1 | \
-	  tee $(ECO_STATUS)/logs/eco.log
+	for round in 1 2 3 4 5; do \
+	  status=0; \
+	  ECO_DIR=$(ECO_STATUS) ECO_CHANGES=tests/eco/trial_status.eco ECO_FREE_NETS=$(ECO_STATUS)/free_nets.txt \
+	    $(ECO_OPENROAD) flow/eco_metal.tcl 2>&1 | tee -a $(ECO_STATUS)/logs/eco.log || status=$$?; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	exit 1
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO_STATUS)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_STATUS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=npe_slice -rd in_def=$(ECO_STATUS)/eco.def \

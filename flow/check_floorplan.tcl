@@ -41,7 +41,8 @@ proc verdict {key figure problems} {
 
 # damage for the self-test
 # A pin moves to the wrong edge, a bank turns, a flop loses scan_en, a signal gets an M8 shape, a tap moves beside
-# a bank and signals may use M9, and each of these must fail its own check.
+# a bank and signals may use M9, and each of these must fail its own check. The scan damages take logic flops, not
+# the spare flops, which are dont-touch and judged by the spare check.
 set expected {}
 if {$self_test} {
   set moved [$block findBTerm {in_tdata[0]}]
@@ -62,7 +63,7 @@ if {$self_test} {
   lappend expected floorplan_macros [$turned getName]
 
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { set unscanned $inst; break }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} { set unscanned $inst; break }
   }
   set stray [odb::dbNet_create $block self_test_stray]
   [$unscanned findITerm SE] disconnect
@@ -107,7 +108,8 @@ if {$self_test} {
 
   # Stitched chains also lose one link.
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] eq "NULL"} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+        || [[$inst findITerm SI] getNet] eq "NULL"} continue
     [$inst findITerm SI] disconnect
     [$inst findITerm SI] connect $stray
     lappend expected floorplan_scan_chains [$inst getName]

@@ -56,7 +56,8 @@ proc trace_clock {net} {
 }
 
 # damage for the self-test
-# Every gated flop is clocked from its gate's own input clock, and every cell with an SLVT twin takes it.
+# Every gated flop is clocked from its gate's own input clock, and every cell with an SLVT twin takes it, but for the
+# dont-touch spare cells, which are counted apart.
 if {$self_test} {
   foreach inst [$block getInsts] {
     if {![is_flop [$inst getMaster]]} continue
@@ -72,7 +73,8 @@ if {$self_test} {
   set db [ord::get_db]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![is_standard_cell $master] || ![regsub {_(L|R)$} [$master getName] _SL twin_name]} continue
+    if {![is_standard_cell $master] || [$inst isDoNotTouch]
+        || ![regsub {_(L|R)$} [$master getName] _SL twin_name]} continue
     set twin [$db findMaster $twin_name]
     if {$twin ne "NULL"} { $inst swapMaster $twin }
   }

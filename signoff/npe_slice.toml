@@ -17,8 +17,8 @@ gds = "$flow/6_final.gds"
 [frozen]
 start = "$flow/5_route.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "outline"]
-except = ["eco_clock_*", "u_scaler.u_multiplier.stage1_valid$_SDFF_PP0_", "u_table.write_pending$_SDFF_PP0_"]
-reason = "the ECO stage puts a buffer of its own (eco_clock_N) ahead of the clock pin of each port register that it reads more than 50 ps before the mean clock arrival at SS, so that port skew stays within its limit (flow/eco_apply.tcl); on route 6 these were the two registers named here, and the buffers are added clock-tree cells"
+except = ["eco_clock_*", "u_front_end.u_input_stage.beat_valid$_SDFF_PP0_", "u_front_end.u_input_stage.field_open$_SDFFE_PP0P_"]
+reason = "the ECO stage puts a buffer of its own (eco_clock_N) ahead of the clock pin of each port register that it reads more than 50 ps before the mean clock arrival at SS, so that port skew stays within its limit (flow/eco_apply.tcl); in the layout of 6465831 (release 1.2) these are the two registers named here, and the buffers are added clock-tree cells; the registers differ from layout to layout, so a new layout names its own"
 
 [[mode]]
 name = "func"
@@ -35,6 +35,14 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
+
+# Synthesis recodes the ring node's receive state one-hot (four flops for the RTL's two). With its reset following
+# ring_in_valid, the rtl check pairs the recoded flops with the RTL's by name and fails on them and on what they feed;
+# the same RTL synthesised with the encoding kept passed the check in full. Listed here, the states are left unpaired
+# and the check still proves all but the same 7 compare points as before.
+[[retimed]]
+registers = ["u_ring_node.receive_state"]
+reason = "synthesis recodes the ring node's receive state one-hot, four flops for the RTL's two, so the RTL's two flops have no partner of the same name; the same RTL synthesised with the encoding kept passed the rtl check in full"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -55,15 +55,15 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   set wires "SPEF"
 
-  # A SPEF of another netlist leaves drivers without parasitics, which only warnings would show.
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set parasitics [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $parasitics -> unannotated_drivers]
-      || ![regexp {Found (\d+) partially unannotated drivers} $parasitics -> partial_drivers]} {
-    puts "FAIL $run: no parasitic annotation report for $::env(POWER_SPEF)"
+  # A SPEF of another netlist leaves drivers without parasitics, which only warnings would show. Output pins with
+  # no net (the spare cells') have no wire and are not counted.
+  source scripts/annotation.tcl
+  if {[catch {driver_annotation} parasitics]} {
+    puts "FAIL $run: $parasitics for $::env(POWER_SPEF)"
     exit 1
   }
+  set unannotated_drivers [llength [dict get $parasitics missing]]
+  set partial_drivers [dict get $parasitics partial]
 } elseif {[string match *.odb $design]} {
   source $platform/setRC.tcl
   estimate_parasitics -placement

@@ -54,16 +54,13 @@ foreach clock $clocks {
   if {!$driven} { fail "$sdc names no driving cell on $clock" }
 }
 
-# every driver annotated, the clock pins' too
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "no parasitic annotation report to read"
-}
-if {$unannotated + $partial > 0} {
-  fail "$unannotated drivers without parasitics and $partial with part of them in $spef"
+# every driver annotated, the clock pins' too, but output pins with no net (the spare cells')
+source scripts/annotation.tcl
+if {[catch {driver_annotation} annotation]} { fail $annotation }
+set missing [dict get $annotation missing]
+if {[llength $missing] + [dict get $annotation partial] > 0} {
+  fail "[llength $missing] drivers without parasitics ([join [lrange $missing 0 4] {, }]) and\
+    [dict get $annotation partial] with part of them in $spef"
 }
 
 # transitions

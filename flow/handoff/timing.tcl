@@ -32,33 +32,14 @@ read_spef $views/npe_slice_$corner.spef
 
 # every driver annotated
 # An output pin with no net (a spare cell's) has no wire to annotate; every other unannotated driver fails.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> \
-        unannotated listed partial]} {
-  error "no parasitic annotation report to read"
+source scripts/annotation.tcl
+set annotation [driver_annotation]
+set missing [dict get $annotation missing]
+if {[llength $missing] + [dict get $annotation partial] > 0} {
+  error "[llength $missing] drivers without parasitics ([join [lrange $missing 0 4] {, }]) and\
+    [dict get $annotation partial] with part of them"
 }
-set open_outputs 0
-set missing {}
-foreach name [split [string trim $listed] \n] {
-  set name [string trim $name]
-  if {$name eq ""} continue
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
-    incr open_outputs
-  } else {
-    lappend missing $name
-  }
-}
-if {$open_outputs + [llength $missing] != $unannotated} {
-  error "read [expr {$open_outputs + [llength $missing]}] unannotated drivers of the $unannotated reported"
-}
-if {[llength $missing] + $partial > 0} {
-  error "[llength $missing] drivers without parasitics ([join [lrange $missing 0 4] {, }]) and $partial with part\
-    of them"
-}
-puts "parasitics: every driver annotated, but $open_outputs output pins with no net"
+puts "parasitics: every driver annotated, but [dict get $annotation open] output pins with no net"
 
 # constraints without input drivers
 # write_timing_model counts the driving cell into every arc from an input, the clock ports' too, and the

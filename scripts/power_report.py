@@ -129,7 +129,8 @@ def read_shares(path, database, database_sha):
     shares = {}
     patterns = {
         "gated_flops": r"(PASS|FAIL|OPEN) gated_flops: (\d+) of (\d+) flops behind clock gates \(([\d.]+)%, at least ([\d.]+)%\)$",
-        "slvt_share": r"(PASS|FAIL|OPEN) slvt_share: (\d+) of (\d+) standard cells are SLVT \(([\d.]+)%, at most ([\d.]+)%\)",
+        "slvt_share": r"(PASS|FAIL|OPEN) slvt_share: (\d+) of (\d+) standard cells are SLVT \(([\d.]+)%, at most ([\d.]+)%"
+                      r"(?:; [\d.]+% with the \d+ spare cells and ties)?\)$",
     }
     for key, pattern in patterns.items():
         found = one_match(lines, pattern, "shares", path)

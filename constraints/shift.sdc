@@ -19,7 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan_en is high while shifting, so every scan flop takes SI and every clock gate is held open. The case is set on
 # the scan flops' SE pins, not on the port: OpenSTA passes no clock edge through a clock gate whose SE input is held
 # constant, so a case on the port would leave the registers behind the gates untimed in a plain OpenSTA session.
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+# The spare flops (spare_*) are on no chain and their SE is tied low, so they take no case.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* && name !~ spare_*"] \
+  -filter "lib_pin_name == SE"]
 # scan_en is static while shifting, since the tester changes it only with both clocks stopped. The clock gates' SE
 # pins therefore take it as an asynchronous input: the bound keeps its buffer tree within one shift period, and it
 # has no clock to hold against.

@@ -91,6 +91,51 @@ Layout
 ------
 
 The repairs add a path from the product register through RND's grant to the ``in_tready`` flop and the owed
-count of the input control.
-``make grant-path`` reports the worst SS setup path from the product registers into those registers on the final
-database and its extracted wires.
+count of the input control. ``make grant-path`` reports the worst SS setup path from the product registers into
+those registers on the final database and its extracted wires. On release 1.2 (``release_1_2.rst``) it runs from
+``u_scaler.u_multiplier.product_valid`` through 13 cells to ``u_input_control.owed[4]``, 1,230.2 ps after the
+clock edge against 1,438.2 ps required, so it has +208.0 ps of slack (``make signoff``, ``grant_path.log``)::
+
+   Startpoint: u_scaler.u_multiplier.product_valid$_SDFF_PP0_
+   Endpoint: u_input_control.owed[4]$_SDFF_PP0_
+   ...
+                             208.0   slack (MET)
+
+   FIGURE grant_path_slack_ps 208.0
+   FIGURE worst_setup_slack_ps 0.6
+
+The worst path of the block is elsewhere, at +0.6 ps. The placer put the ready flop at (279.7, 41.3) um, beside
+the product register at (277.8, 36.5) um and 90 um west and 47 um south of the ``in_tready`` pin at (189.7, 88.4)
+um, so the grant path stays short and the flop's output crosses to the pin; ``in_tready``'s output budget passed in
+the ``slack`` check of the sign-off run. In release 1.1 the grant ended at a flop in RND, whose output reached the
+input control in the next cycle; no figure of that path was taken.
+
+Before and after, from the sign-off command's records of release 1.1 and release 1.2 (``signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup at SS
+     - +1.7 ps
+     - +0.6 ps
+   * - hold at FF
+     - +5.1 ps
+     - +5.3 ps
+   * - cells after synthesis
+     - 64,951
+     - 64,681
+   * - cell area
+     - 10,024.7 um2
+     - 10,075.8 um2
+   * - timed endpoints
+     - 40,774
+     - 40,750
+   * - endpoints under timing exceptions
+     - 3,000
+     - 2,996
+   * - sign-off bench, 1,600 fields with 311 ambiguous
+     - 1,909 cycles
+     - 1,909 cycles

@@ -25,10 +25,17 @@ the sign-off command's output.
      - SIGNOFF OPEN, 29 passed, outline goal open
      - ``release_1_1.rst``
 
+   * - 1.2
+     - 10393ed, fast-forwarded to the sign-off configuration, record and own-check repairs that the layout needed,
+       none of them a flow stage's input (``release_1_2.rst``)
+     - 34113b8f59c01469...
+     - SIGNOFF OPEN, 29 passed, outline goal open
+     - ``release_1_2.rst``
+
 A clean checkout of 981d157, whose flow inputs are those of 35cee59, ran ``make signoff`` with an empty build folder
 on an otherwise idle machine in 172 minutes and rebuilt the release 1.1 database to the byte, with the same verdict
 and figures. Its sign-off report gives the port skew as 44.4 ps, the larger of the two clocks (``ring_clk``), where
 the release 1.1 README gave 43.4 ps for ``core_clk``.
 
-Release 1.2, the first with spare cells, is not cut. ``make signoff`` in a clean clone of 6b68efc stopped in the
-timing ECO stage after 179 minutes (``spare_cells.rst``).
+Before release 1.2, ``make signoff`` in a clean clone of 6b68efc stopped in the timing ECO stage after 179 minutes
+(``spare_cells.rst``).

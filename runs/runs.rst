@@ -362,3 +362,15 @@ changed the design are beside this file.
      - 0 (router)
      -
      - ``spare_cells.rst``
+   * - release 1.2
+     - 6465831
+     - ``make signoff`` in a clean clone of 10393ed: every stage to the GDS (149 minutes, two ECO routing rounds
+       after DRT-1231), the ``signoff`` command with every check in both modes, the project's own checks and the
+       hand-off views
+     - -16.0 (global route), +0.6 (sign-off)
+     - -42.3 (global route), 0 (sign-off)
+     - +10.0 (global route), +5.3 (sign-off)
+     - 0
+     - 0 (router); SIGNOFF OPEN, 29 passed, outline goal open; default drc draw only, 81 of 405 windows
+     - 10,075.8 (sign-off)
+     - ``release_1_2.rst``

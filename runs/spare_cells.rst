@@ -144,3 +144,64 @@ So the stage has not yet written a changed database, and the sign-off command ha
 ``equiv``, ``crossings``, ``drc``, ``lvs`` and ``slack`` of the trial are not run. The timing ECO stage's own detailed
 routing runs in a session that places fill again first (``flow/eco_apply.tcl``); whether that, or its pin access, is
 what the metal-only stage lacks was not found.
+
+Release 1.2
+-----------
+
+The layout of 6465831 (``release_1_2.rst``) is the first release with spare cells. Its spare stage gave 48 islands,
+1,344 cells with their ties, 109.18 um2 or 1.17% of 9,346 um2 of standard cells: the islands that reach every point
+of the rows within 34 um took more than the 1.1% aim on their own, and the unit loop ended at one island a unit.
+The floorplan check on the final database::
+
+   PASS floorplan_spares: 672 free spare cells, 0 in use, 672 ties; farthest logic cell from each kind (um):
+     INVx2 33.2, AND2x2 33.5, AOI21x1 33.7, NAND2x1 33.4, NOR2x1 33.1, SDFHx1 33.8, XOR2x1 33.9, XNOR2x1 33.4,
+     OR2x2 34.7, AO21x1 33.9, BUFx2 33.2, OAI21x1 33.6
+
+So the cells that global routing and the ECO stage added lie within reach too, unlike those of 6b68efc's layout.
+The timing ECO stage placed its 8 hold cells at flop pins, none at a macro pin, so the stage's placement of a
+macro pin's hold cell beyond the halo, the repair of 6b68efc's DPL-0036, did not run. The stage's routing stopped
+twice on DRT-1231 at pins of untouched nets, and routed clean in its third session with both nets' wires destroyed.
+
+Three of the project's checks had not met a database with spares before: the floorplan check's self-test and the
+shares check's self-test each picked a spare cell as the first cell of its kind and stopped, since a dont-touch
+cell cannot be rewired or swapped (ODB-0370, ODB-0368), and the hand-off steps counted the spares' 672 open outputs
+as drivers without parasitics. Each now leaves the spare cells out, and still fails on its damaged input.
+
+Metal-only ECO trials on release 1.2
+------------------------------------
+
+``make eco-trial ECO_BUILD=<folder>`` ran in the clone of release 1.2 at 8988a67, on a copy of its final database
+(sha256 34113b8f...), from 16:50. The status trial took ``spare_u_counters_0_OR2x2_0``, 24.9 um from the status
+register, and routed its four nets in the stage's first session (8 threads, 22 minutes, peak 29.9 GB), with no
+DRT-1231 this time::
+
+   eco: or0 is spare_u_counters_0_OR2x2_0 (OR2x2_ASAP7_75t_R), 24.9 um from u_ring_node.reply_status[0]$_SDFF_PN0_
+   eco: 4 nets routed again: spare_u_counters_0_OR2x2_0_low, _011694_, _010180_, eco_reply_status_0
+   eco: 0 violations after detailed routing
+   eco: setup 0.6 ps at SS, hold 5.3 ps at SS and FF, over the whole design
+
+The ``signoff`` command judged the trial with ``signoff/npe_slice_eco.toml`` (4 threads)::
+
+   PASS  frozen       4 of 4 items passed, 182 s
+   PASS  crossings    6 of 6 items passed, 227 s
+   ERROR equiv        5 of 6 items passed, 242 s
+           error registers: 1 of 9385 registers' next states are undecided: u_scaler.u_exact_predictor.sum_row[56]
+   PASS  lvs          7 of 7 items passed, 267 s
+   PASS  slack        36 of 36 items passed, 314 s
+   PASS  drc          3 of 3 items passed, 1295 s
+   SIGNOFF FAIL npe_slice_eco (not signed off): 5 passed; failed: equiv; ...
+
+So the change is metal-only (``frozen`` with the base layers, ports, pins and outline kept) and routes, times and
+traces clean, but the trial is not passed: ``equiv`` compares the changed layout with a fresh synthesis of the
+patched RTL (64,731 cells against the release synthesis's 64,681, with internal nets renamed throughout, so flat
+synthesis changed logic far from the patch too), and it could not decide
+``sum_row[56]`` of the exact predictor, the same register whose proof the rtl check leaves to random cycles in
+every release. An undecided point fails ``equiv``. Whether a reference closer to the release netlist, or the rtl
+check against the patched RTL, would settle it was not tried.
+
+``make eco-trial`` stopped after the status trial, so the reach trial ran on its own (``make eco-trial-reach``, 2
+threads; it routes nothing) and passed::
+
+   eco: STOP tests/eco/trial_reach.eco:7: flip7 needs a XOR2x1 within 40.0 um of output547, and the nearest free
+   one, spare_reach_22_XOR2x1_0, is 74.2 um away
+   PASS eco-trial-reach: the stage stopped on the spare out of reach and wrote no database

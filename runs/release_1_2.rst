@@ -275,3 +275,8 @@ Metal-only ECO trial
 On a copy of this database the metal-only ECO stage's status trial routed to 0 violations and passed ``frozen``,
 ``crossings``, ``drc``, ``lvs`` and ``slack``, but ``equiv`` could not decide one register far from the change, so
 the trial failed; the reach trial stopped as it must (``spare_cells.rst``).
+
+``make handoff`` at 3510093 then passed: the SDC read-back with 0 failures in both modes at both corners and its
+damages caught, the clock edges and clock-to-output at both corners, and the power report with its self-test (9
+passed, 0 failed); the manifest was written. ``scripts/pin_table.tcl`` regenerated the integration notes' layout
+figures from this database and these views.

@@ -57,7 +57,7 @@ the clone of release 1.2. Release 1.1's figures are in `runs/release_1_1.rst`.
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,681 after synthesis, 69,810 routed without the 1,344 spare cells and ties (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 9.7 minutes at 3510093 (beside two sign-off runs) |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 9.7 minutes at 3510093, beside two sign-off runs |
 
 SRAM power is an estimate from the macros' typical-only views and is left out of the ratios. The worst setup path
 through the port repair's new path, from the product register through RND's grant into the input control, has
@@ -87,8 +87,9 @@ Open:
 - The outline goal (39,214 against 31,470 um2) and the starting utilization (43.0% against 52%) are both set by the
   upright table banks (`runs/r5_pin_access.rst`). The release run fails on the goal.
 - The setup margin is thin: +0.6 ps at SS (release 1.1: +1.7 ps).
-- DRC of release 1.2 covers only the drc check's default draw of 81 of the 405 windows; the further draws that
-  covered every window of release 1.1 have not been run on this GDS.
+- DRC of release 1.2 covers 187 of the 405 windows: the default draw and seeds 1 to 3 of the drc check passed, and
+  the other 218 windows, most of the west strip, the east end and the bank columns, were checked in no run
+  (`runs/release_1_2.rst`). Release 1.1 needed 138 draws to cover every window.
 - The spare area is 1.17% of the standard-cell area, over the aim of 1.1%.
 - The timing ECO stage's placement of a macro pin's hold cell beyond the macro's halo (6465831) has not run: no hold
   endpoint at a macro pin needed a cell in release 1.2.

@@ -371,6 +371,7 @@ changed the design are beside this file.
      - -42.3 (global route), 0 (sign-off)
      - +10.0 (global route), +5.3 (sign-off)
      - 0
-     - 0 (router); SIGNOFF OPEN, 29 passed, outline goal open; default drc draw only, 81 of 405 windows
+     - 0 (router); SIGNOFF OPEN, 29 passed, outline goal open; default drc draw and seeds 1 to 3, 187 of 405
+       windows
      - 10,075.8 (sign-off)
      - ``release_1_2.rst``

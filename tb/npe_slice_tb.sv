@@ -376,6 +376,9 @@ module npe_slice_tb;
   int next_tag = 1;
   int dropped_open_parts = 0;
   real first_accept_after_reset_ns = -1.0;
+  // edge of the latest accepted beat, and whether that beat ended a field
+  int last_accept_edge = -NEVER;
+  bit last_accept_ended = 1'b0;
 
   // issue model
   int waiting_tags[$];
@@ -939,6 +942,8 @@ module npe_slice_tb;
       if (first_accept_after_reset_ns < 0.0) begin
         first_accept_after_reset_ns = $realtime;
       end
+      last_accept_edge = k;
+      last_accept_ended = current_beat.user[USER_END];
       if (current_beat.hold_after) begin
         driver_hold = 1'b1;
         driver_held = 1'b1;
@@ -2288,6 +2293,34 @@ module npe_slice_tb;
         void'(queue_field(others[i], options(0, BEAT_BYTES, 0, 0)));
       end
       wait_idle("resets, core reset with a full output queue", 20000);
+
+      // core reset while one-beat fields stream at one a cycle
+      // Fields accepted in the two cycles before the reset takes effect are lost without results: the field whose only
+      // beat is taken at the last edge before the reset acts (the second edge after the pin falls) gets none, and
+      // nothing of it may come out once the reset ends. The stream then goes on after the enable bit is set.
+      for (int i = 0; i < 160; i++) begin
+        void'(queue_field(others[i], options(0, BEAT_BYTES, 0, 0)));
+      end
+      wait_core(40);
+      core_reset_request = 20;
+      while (!core_pin_low) begin
+        @(posedge core_clk);
+      end
+      wait_core(4);
+      if (last_accept_edge != core_reset_fall + 1 || !last_accept_ended) begin
+        report_error($sformatf("resets: the last beat before the core reset was taken at edge %0d (end of a field: %0d), not at edge %0d as the last beat of a field",
+                               last_accept_edge, last_accept_ended, core_reset_fall + 1));
+      end
+      while (core_pin_low) begin
+        @(posedge core_clk);
+      end
+      wait_core(40);
+      if (results_by_status[0] + results_by_status[1] + results_by_status[2] + results_by_status[3] != 0) begin
+        report_error("resets: results came out after a core reset in a stream, before any field was accepted again");
+      end
+      set_enable(1'b1);
+      wait_idle("resets, core reset in a stream of one-beat fields", 20000);
+      check_counters("resets, after the core reset in a stream");
 
       // set enable raised during a core reset
       // The request is served 63 cycles after the reset ends, and the enable bit only then, so in_tready must stay low

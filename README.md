@@ -70,6 +70,9 @@ Closed:
 - The three port defects of release 1.1 (owed-slot timing, output-queue credit at 23 results, the first ring cycle
   after a ring reset) are repaired in the RTL, each with a directed test in the slice testbench that failed before
   and passes after, and laid out in release 1.2 (`runs/port_defects.rst`).
+- A one-line fault that passed CI at 96be261, the input stage's `beat_valid` left out of the core reset, now fails
+  the bench's `resets` run, in a case that resets the core while one-beat fields stream (`runs/fault_tests.rst`). No
+  RTL changed for it.
 - Spare cells are in the layout, each kind within 34.7 um of every logic cell, and the floorplan check judges their
   ties, open outputs, placement status and reach on the final database.
 - The timing ECO stage's routing runs again in a fresh session, with the net freed, when the router stops on a pin

@@ -49,3 +49,8 @@ Without the fault, at b963ccc: all 12 bench runs passed (``tb/run_bench.sh``, 3.
 same latency figure as before the case (12 cycles), and ``signoff run signoff/npe_slice.toml --only
 design,bench,coverage,mutants`` gave SIGNOFF PARTIAL with all four passing: bench 16 of 16 items, lines 99.46%,
 branches 98.68%, mutants 30 of 30 and control mutants 20 of 20 caught.
+
+The gate-level simulation of the ``signoff`` command (``--only gatesim``) on the synthesized netlist of CI's clean
+clone of 6f4f600 passed all 12 runs, ``resets`` included, from three random starts and from all ones. The final
+netlist was not simulated with the new case: no routed database was on the machine, and that part of the check
+failed for the missing file.

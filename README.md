@@ -57,7 +57,7 @@ the clone of release 1.2. Release 1.1's figures are in `runs/release_1_1.rst`.
 | outline goal | die at most 31,470 um2 | **39,214 um2** (open, upright banks) |
 | hand-off views and SDC read-back | pass | pass in both modes, with no unconstrained endpoint in OpenSTA at SS and FF |
 | cells | about 50,000 (estimate) | 64,681 after synthesis, 69,810 routed without the 1,344 spare cells and ties (see the specification, Size) |
-| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 9.7 minutes at 3510093, beside two sign-off runs |
+| CI from a clean clone | pass, about 20 minutes | 6 passed, 0 failed, 7.1 minutes at 6f4f600 (424 s), with an empty HOME |
 
 SRAM power is an estimate from the macros' typical-only views and is left out of the ratios. The worst setup path
 through the port repair's new path, from the product register through RND's grant into the input control, has
